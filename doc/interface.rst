@@ -50,6 +50,9 @@ Clocks and resets
      - asynchronous, active low, resets the ring node
    * - ``scan_en``
      - high in mode ``shift`` only; low in functional operation
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - nine scan chains, shifted on ``core_clk`` (chains 0 to 7) and
+       ``ring_clk`` (chain 8) while ``scan_en`` is high
 
 Each reset must be held low for at least 80 ns with both clocks running. The
 engine releases its internal core reset on the third ``core_clk`` edge after

@@ -1,0 +1,777 @@
+Nolina-RDE specification
+========================
+
+The design
+----------
+
+Nolina-RDE reduces gradients for a training-fabric switch. The switch carries
+two engines, one for each group of 32 ports, and this block is one engine.
+Gradients travel in blocks of 32 values that share an 8-bit exponent, and a
+reduction works through a chunk of 2,048 blocks in two passes.
+
+- In pass 1 each of the C contributors (1 to 64) sends the exponents of its
+  blocks, a row of 32 to a beat. The engine keeps the largest exponent of each
+  block and returns the row of maxima once all C contributors have reported it.
+- In pass 2 each contributor sends 16-bit signed mantissas already shifted to
+  the block's maximum, half a block to a beat. The engine adds them exactly in
+  24-bit accumulators. Once every contributor has sent both halves, the block
+  is rounded once to 16 bits and leaves with its adjusted exponent.
+
+A sum of 64 values of 16 bits needs 22 bits, so the accumulators never
+overflow and the order of arrival cannot change a result. Numbering, beat
+formats, protocols, registers and arithmetic are given in the interface
+specification. This document gives the structure that implements them, its
+pipeline, and the floorplan and clocking of the layout.
+
+With evenly spread traffic and no stalls the engine takes 64 elements a
+cycle, one mantissa beat on each of the four ingress links. An exponent beat
+holds its table for two cycles, because the update is a read-modify-write of a
+single-port memory.
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+     - placed cells (estimate)
+   * - top
+     - ``nolina_rde``
+     - 1
+     - 2 x ``fakeram7_64x256``
+     - 17,000
+   * - slice
+     - ``rde_slice``
+     - 4, ``u_slice0`` to ``u_slice3``
+     - 6 x ``fakeregfile_128x64`` each
+     - 22,000 each
+
+The engine comes to about 105,000 placed cells and 26 SRAMs. The slice is
+hardened once and placed four times. Slice ``s`` serves the blocks with
+``b[1:0] = s``, so consecutive blocks land on different slices.
+
+The slice parameter ``NORM_LANES`` sets the normalizer's lanes per cycle and
+moves the slice's size more than anything else. Values from 8 to 32 are
+acceptable, and this revision uses 16, the smallest that keeps the full rate
+at C = 1. Placed counts include port buffers, hold buffers and timing repair,
+which synthesis does not show, so we size each level from its first
+placement and not from synthesis (the design review, row DR-8).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - domain
+   * - core
+     - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the ring node
+   * - ring
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - the ring node
+
+The two clocks are asynchronous. The only crossings are the request and
+acknowledge handshake between the ring node and the core's registers, and the
+reset synchronizers. Every synchronizer has three stages and sits behind its
+own wrapper. No clock is divided or generated inside the block.
+
+There are two modes. In ``func`` the clocks run at their full rates and
+``scan_en`` is low. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is
+high.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+synchronized in its own domain and in the other one. Registers use synchronous
+reset, because the kit's scan flops have no asynchronous reset. While a
+domain's internal reset is asserted, every clock gate of that domain is forced
+open so that gated registers see the reset. The internal resets are held
+inactive while ``scan_en`` is high.
+
+What each reset does alone and together, and when the first transfer after it
+is accepted, is given in the interface specification, section Resets. Two of
+its rules shape the logic. No port accepts a transfer while the logic behind it
+is in reset, and no credit is returned during a core reset.
+
+Each reset must be held low for at least 80 ns with both clocks running. The
+ring clock sets this length, because each reset also reaches the ring domain
+through the synchronizer there. The table counts cycles of the receiving
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - the first synchronizer stage samples the low level, at any phase
+     - 1
+   * - two more stages, then the domain's internal reset is asserted
+     - 2
+   * - the forced-open clock gates pass their first edge
+     - 1
+   * - one edge of synchronous reset reaches every register behind the gates
+     - 1
+   * - a transfer already inside a crossing's synchronizer reaches the
+       receiving side while that side is still in reset
+     - 3
+   * - total
+     - 8
+
+Eight ``ring_clk`` periods are 80 ns. The same steps take 8 ns in the core
+domain. They also cover the credits. ``crd`` pulses can still leave in the
+three cycles before the internal core reset asserts, and the sender, which
+holds its count at zero from the fall of ``core_rst_n``, drops them (the
+interface specification, section Credits). The six credits of each link
+return only after the release, so they add nothing to the length.
+
+Units
+-----
+
+Top
+~~~
+
+- Ingress, one for each link. A capture register at the pins, a buffer of six
+  entries with bypass, and the credit return on ``crd[i]``. Header decode
+  separates exponent beats from mantissa beats. Six entries cover the
+  three-cycle credit loop and three cycles of contention.
+- Slot manager. A busy flag and a tag ``{p, b[10:8]}`` for each of the 256
+  slots, 64 in each slice. The first mantissa beat of a block claims its slot,
+  and claims for one block from several links in one cycle merge. At the claim
+  it reads the block's exponent from the table of the beat's chunk, through a
+  one-row buffer so that the rest of the row needs no read, and sends it with
+  the beat. A beat whose slot is held by another tag waits at the head of its
+  buffer and is counted in ``SLOT_WAIT``. A slice frees a slot with
+  ``rel_valid``.
+- Crossbar, 4x4. One output register for each slice drives a 290-bit bus
+  (``xb_valid``, ``xb_data[255:0]``, ``xb_tag[32:0]``). Links that head for
+  one slice in the same cycle take turns in round-robin order. The bus also
+  carries rows of maxima, row ``r`` to slice ``r[1:0]``.
+- Row credits. The top holds one row credit for each slice. It spends the
+  credit on each row of maxima sent to that slice and gets it back with the
+  slice's ``row_done`` pulse.
+- Exponent unit. Two ``fakeram7_64x256`` tables, selected by the chunk parity.
+  A table takes one exponent beat every two cycles, a read and then a write of
+  the lane-wise maximum. The first report of a row writes without a read. A
+  count of reports for each row returns the row when it reaches C.
+- Ring node, on ``ring_clk``. It stores and forwards frames, consumes those
+  addressed to it, and reaches the core's registers through the handshake. It
+  writes slice registers over each slice's ``cfg`` port.
+- Clock and reset. A root clock gate for each slice and for each unit of the
+  top, and the reset synchronizers.
+
+Rows complete one at a time, so pass-2 claims of early rows and pass-1
+updates of later rows of the same chunk share a table's single port. A claim
+read wins over the start of an update, an update once started finishes its
+write, and the beat that loses waits in its ingress buffer.
+
+Slice
+~~~~~
+
+- Input register on the bus, next to the south pins.
+- Slot state. A report count of 7 bits for each slot and half, and the block
+  exponent and tag for each slot.
+- Accumulate pipeline. The row address ``{slot, half}`` reads the six macros
+  at once, one 384-bit row of 16 lanes of 24 bits. The read data is
+  registered. The forwarding select picks the youngest of the three sums still
+  in flight to the same row, zero for the first beat of a half, or the read
+  data. The 24-bit add writes the operand register, which writes the macros a
+  cycle later.
+- Completion queue. A completed block stays in its slot, and its slot number
+  joins the queue.
+- Normalizer, described below.
+- Egress. ``NORM_LANES`` results a cycle, so a block leaves as two beats. A
+  row of maxima waits in a one-entry buffer and alternates with results when
+  both wait. When the row has left, the slice pulses ``row_done``.
+- Registers ``CONTRIB``, ``BLOCKS_DONE``, ``OVERFLOWS`` and ``EXTRA_BEATS``,
+  with ``ROUND_MODE`` and ``ROUND_SEED`` reserved for the final revision.
+
+The loop from the forwarding select through the add back to the operand
+register is one cycle by architecture. A read during a write to the same row
+returns old data, so forwarding covers distances 1, 2 and 3.
+
+Nothing between the crossbar and a slice stalls. A slow normalizer or a busy
+egress keeps blocks in their slots, the window rule of the collective then
+holds new blocks at their claim, and the ingress is throttled without losing a
+result. The one-entry row buffer is protected by the row credit instead.
+``row_done`` was added to the slice's ports for this after the design review
+(row R2-2).
+
+Pipeline and latency
+--------------------
+
+The table follows the last mantissa beat of a block from the ingress pins to
+the first result beat at the egress pins, without contention. Each line names
+what is registered at that edge. It assumes that the last beat is half 1. With
+half 0 last the two normalizer reads swap and the count is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - registered at the edge
+   * - 0
+     - top
+     - ingress capture register
+   * - 1
+     - top
+     - beat past the buffer bypass and header decode, slot lookup done, table
+       read issued
+   * - 2
+     - top
+     - crossbar mux with the exponent joined, crossbar output register
+   * - 3
+     - slice
+     - slice input register
+   * - 4
+     - slice
+     - report count updated, macro read address
+   * - 5
+     - slice
+     - read data, normalizer read of half 0 issued
+   * - 6
+     - slice
+     - sum register, normalizer read of half 1 issued (taken from forwarding)
+   * - 7
+     - slice
+     - half 0 in the normalizer register
+   * - 8
+     - slice
+     - half 1 in the normalizer register
+   * - 9
+     - slice
+     - partial maxima of the two halves combined
+   * - 10
+     - slice
+     - shift chosen
+   * - 11
+     - slice
+     - shift and round done, egress register loaded
+   * - 12
+     - pins
+     - first result beat sampled at the egress pins
+
+The latency is 12 cycles against the 13 allowed by the interface
+specification, section Latency, which leaves one cycle. This table is final.
+The testbench's latency run reports the worst uncontended latency, and its
+workload run reports the throughput with C = 8 spread evenly over the links.
+
+At the full rate each slice takes one beat a cycle. The first beat of a half
+needs no read, so a block's 2C beats need at most 2C reads of the macros, the
+normalizer's two reads included, and the read port keeps up.
+
+Normalizer
+----------
+
+The arithmetic is given in the interface specification, section Result
+arithmetic. The normalizer implements it as follows.
+
+- Blocks are taken in completion order. Each half is read in a free read cycle
+  through the same forwarding compare as the accumulate operand, so a half
+  whose last sum is still in flight comes from the forwarding registers
+  (row DR-1).
+- Each half gives its largest and its most negative lane sum, and the two
+  pairs are combined. All nine shifts from 0 to 8 are tested at once, and the
+  smallest that fits is taken.
+- The largest and the most negative sum are tested separately. A test on the
+  largest magnitude alone would pick s = 1 for sums of 65,535 and -65,536, and
+  65,535 would then round to 32,768 (row DR-6).
+- When the exponent plus the shift passes 255, the lanes are clamped at
+  exponent 255 and the result header carries the overflow bit (row DR-7).
+
+Results leave at ``NORM_LANES`` lanes a cycle. At C = 1 a slice completes a
+block of 32 elements every two cycles, so the full rate across four slices
+needs 16 lanes. With 8 lanes the rate holds from C = 2.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - words x bits
+     - ports
+     - size
+     - contents
+   * - ``u_slice*/u_acc_ram0`` to ``u_acc_ram5``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 1R1W
+     - 8.36 x 33.6 um
+     - row ``{slot, half}``, bits ``[64k+63:64k]`` of the 384-bit row in
+       macro ``k``, lane ``i`` in bits ``[24i+23:24i]``
+   * - ``u_exp_table0``, ``u_exp_table1``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 1RW
+     - 33.25 x 46.8 um
+     - row ``r`` of chunk parity 0 or 1, the exponent of block ``32r + j`` in
+       bits ``[8j+7:8j]``
+
+Each macro sits behind a wrapper with its own behavioural model. Write masks
+are tied high. Both macros come with typical views only, so timing and power
+that rest on them are estimates, and the constraints derate them by 10%.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The core height of the slice is set by a column of three macros, and its width
+by the standard-cell area at 51% utilization. Utilization counts standard
+cells with taps plus macros over the core area, after clock tree synthesis and
+timing repair, without fill or decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - macros
+     - 6 x 8.36 x 33.6
+     - 1,685 um²
+   * - standard cells (estimate)
+     - 22,000 x 0.15 um²
+     - 3,300 um²
+   * - core area at 51%
+     - (1,685 + 3,300) / 0.51
+     - 9,775 um²
+   * - core height
+     - 3 x 33.6 + 2 x 1.52
+     - 103.84 um
+   * - core width
+     - 9,775 / 103.84
+     - 94.1 um
+   * - outline
+     - core plus 1.08 um on every side, rounded
+     - 96.0 x 106.0 um
+   * - utilization at that outline
+     - 4,985 / (93.84 x 103.84)
+     - 51.2%
+   * - aspect ratio
+     - 106.0 / 96.0
+     - 1.10:1
+
+The average of 0.15 um² a cell is an estimate. About 5,700 of the 22,000 cells
+are registers, mapped to ``SDFHx1`` (1.35 x 0.27 um, 0.36 um²), and the other
+16,300 average about 0.075 um². The register count comes from the
+architecture: input register 290, slot state 1,800, completion queue 400, read
+data and forwarding 1,550, normalizer 900, egress and row buffer 560, control
+and registers 200.
+
+- Three macros stand in a column against the west core edge and three against
+  the east edge, flush with the core's north and south edges and about
+  1.5 um apart. Their pins are on one long side, so the east column is placed
+  R0 and the west column MY, and both face inward.
+- ``u_acc_ram0`` to ``u_acc_ram2`` (lanes 0 to 7) form the west column and
+  ``u_acc_ram3`` to ``u_acc_ram5`` (lanes 8 to 15) the east column. Each lane's
+  adder and forwarding logic lie beside its own macros.
+- A halo of 2.0 um around each macro leaves
+  93.84 - 2 x (8.36 + 2.0) = 73.1 um of full-height rows between the columns.
+  The standard cells fill them to about 43% (3,300 / (73.1 x 103.84)), and the
+  spare room goes to the wiring of the 210 pins on each macro's face, one
+  every 0.16 um.
+- The input register and slot state lie in the south part of the middle, next
+  to the input pins. The normalizer and egress lie in the north part, next to
+  the egress pins.
+- About 380 pins lie on the south edge between the columns, with the clock pin
+  at its middle. On every fourth M5 track (0.192 um) they take 73 um, just
+  the width between the halos. The 289 egress pins lie on the north edge
+  between the columns, one every 0.25 um. Pins are on M5, or M4 where a
+  horizontal layer is needed.
+- A margin of 1.08 um (four rows) between core and outline holds the pin
+  access and the edge of the power grid.
+- The slice routes signals on M2 to M6.
+
+Top
+~~~
+
+The four slices stand in a 2x2 array in the north part of the top:
+``u_slice0`` south-west, ``u_slice1`` south-east, ``u_slice2`` north-west and
+``u_slice3`` north-east. West slices are placed R0 and east slices MY, so
+every slice keeps its input and clock pins on its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - width
+     - 6 + 96 + 12 + 96 + 6 (west margin, slice, channel, slice, east margin)
+     - 216 um
+   * - height
+     - 54 + 106 + 12 + 106 + 6 (strip, slice, channel, slice, north margin)
+     - 284 um
+   * - aspect ratio
+     - 284 / 216
+     - 1.31:1, limit 1.5:1
+   * - area
+     - 216 x 284
+     - 61,344 um²
+   * - slices
+     - 4 x 96 x 106
+     - 40,704 um² (66%)
+   * - south strip
+     - 216 x 54
+     - 11,664 um² (19%)
+   * - channels and margins
+     - the rest
+     - 8,976 um² (15%)
+
+The channels are 12 um wide, the specification's limit. The east margin
+matches the west one, so the central channel (x = 102 to 114 um) is centred
+on the outline and the branches of the clock tree are equal. The west margin
+carries the clock from its pin to the tree, and the north margin carries the
+egress wires to their pins. A margin of 1.08 um between core and outline runs
+all round, as in the slice.
+
+The strip's height comes from the tables and the top's logic.
+
+- Each table needs 46.8 um, plus a 2.0 um halo below the south slices and the
+  1.08 um margin at the south edge, 49.9 um in all. The table stands at the
+  top of the strip, and the 4 um left below it carries the wires from the
+  outer links' pins to their capture registers.
+- The top's registers come to about 11,500 bits (estimate): capture
+  4 x 289 = 1,156, ingress buffers 4 x 6 x 271 = 6,504, crossbar output
+  4 x 290 = 1,160, slot state 256 x 5 = 1,280, row buffers 2 x 256 = 512, row
+  counts 2 x 64 x 7 = 896. At 0.36 um² each, plus about 5,500 other cells at
+  0.075 um², the logic needs about 4,550 um².
+- At 54 um the strip's rows outside the tables, their halos and the south
+  margin hold 11,664 - 2 x 35.25 x 48.8 - 216 x 1.08 = 7,990 um², which the
+  logic fills to about 57%. The channels take the repeaters of the buses.
+
+So many registers make up a large share of a 17,000-cell block, and the top's
+placed count may exceed the estimate. The top's first placement run will
+give the figure and the strip's density.
+
+The strip holds the top's logic in the order of the data flow.
+
+- Ingress capture registers lie along the south edge, link 0 westmost, with
+  the buffers above them.
+- The crossbar and slot manager sit in the middle. The crossbar output
+  registers for ``u_slice0`` and ``u_slice1`` lie under those slices' input
+  pins, and those for ``u_slice2`` and ``u_slice3`` under the mouth of the
+  central channel.
+- ``u_exp_table0`` (MY) stands at the west end and ``u_exp_table1`` (R0) at the
+  east end, pins facing inward, each with its read-modify-write logic beside
+  its pin face.
+- The ring node and the reset synchronizers sit near their pins on the west
+  edge.
+
+The top routes signals on M2 to M7. Each bus to a north slice has 290 wires.
+The central channel's M3 and M5 offer 12 / 0.036 + 12 / 0.048 = 583 vertical
+tracks, and after the power stripes and the clock trunk about half are free,
+enough for one bus. The other bus runs on M7 over a south slice, which offers
+96 / 0.064 = 1,500 tracks. The egress of the south slices, 289 wires each,
+runs on M7 over the north slices to the north edge. With the platform's RC
+values an M7 wire across a slice (about 124 um) has 1.55 kOhm and 18 fF, about
+14 ps of delay of its own, so no repeater is needed over a slice.
+
+Each ingress link and its ``crd`` bit take a quarter of the south edge,
+290 pins in 51 um, one every 0.18 um. Each egress link leaves on the north
+edge above the column of its slice, so two links share each 96 um column,
+578 pins at one every 0.17 um. These pins are on M5. The ring, reset and scan
+pins lie on the west edge beside the strip, on M4, and ``core_clk`` enters on
+the west edge at the height of the horizontal channel.
+
+Clocking
+--------
+
+Constraints
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - checks
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - power
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+The constraints carry 5% on-chip variation on cells and nets and 10% on the
+SRAM instances, whose views are typical only. Uncertainty is 30 ps for setup
+and 10 ps for hold on both clocks.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+     - left inside (setup)
+   * - ``ing*``
+     - core
+     - input 500 ps
+     - 470 ps
+   * - ``crd*``
+     - core
+     - output 550 ps
+     - 420 ps
+   * - ``egr*``
+     - core
+     - output 450 ps
+     - 520 ps
+   * - ``ring_in*``, ``ring_out*``
+     - ring
+     - 4 ns
+     - 5.97 ns
+
+The budgets are counted from the mean clock arrival at the port registers,
+not from the clock pin. The insertion delay of the tree therefore takes
+nothing from them. What remains is the spread of the port registers' arrivals
+about their mean, which the top's tree must hold within the 100 ps skew limit
+(row R2-4). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+drives 10 fF. Minimum delays are zero. Scan data on chains 0 to 7 has 500 ps
+in and out on ``core_clk``, and chain 8 has 4 ns on ``ring_clk``. The same
+budgets apply in ``shift``, where both periods are 10 ns.
+
+Every slice port is registered on both sides of the boundary. The slice's own
+constraints share each boundary path with the top as follows, counted from the
+mean clock arrival in the same way. Flat timing across the hierarchy checks
+the joined paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - outside the slice
+     - inside the slice
+   * - ``xb_*``, ``cfg_*``, ``rst_n``, ``scan_in``
+     - 300 ps, from registers in the strip up to 170 um away
+     - 670 ps
+   * - ``rel_*``, ``row_done``, ``busy``, ``cfg_rdata``, ``scan_out``
+     - 450 ps, back to the strip and the root gate
+     - 520 ps
+   * - ``egr_*``
+     - 600 ps, M7 over the north slices and the top's 450 ps budget
+     - 370 ps
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the west edge at the mouth of the horizontal channel,
+runs east to the central channel and then south to the centre of an H-tree at
+(108, 113) um. That point lies midway between the clock pins of the south
+slices (y = 54 um) and of the north slices (y = 172 um), so each of the four
+branches is 113 um long. A south branch runs 59 um down the central channel
+and 54 um along the strip's north edge. A north branch runs 53 um up the
+central channel, 54 um along the horizontal channel and 6 um to the pin.
+
+- A root gate sits at each tap, next to the slice's clock pin. A fifth branch
+  runs down the central channel into the strip, where each unit of the top has
+  its own root gate.
+- The top's own port registers (ingress capture and ``crd``) hang on branches
+  without a gate. The egress registers lie inside the slices, behind their
+  root gates, and the gate's delay is balanced with the rest of the branch.
+- The delay to each slice pin is set from that slice's insertion delay, so
+  that every core register across the hierarchy lies within the 100 ps skew
+  limit. The slice's first clock tree run will give its insertion delay.
+- The SRAMs are clocked ahead of the registers that drive them, to meet the
+  50 ps hold time of their pins. We plan a lead of about 40 ps (estimate), and
+  the slice's first clock tree run will give the figure. Hold buffers instead,
+  five on each of the 480 macro inputs of a slice, would add 2,400 cells. The
+  lead costs setup on the paths into the macros, which come straight from
+  registers, and gives it to the read data paths.
+- ``ring_clk`` has its own small tree in the west part of the strip, without a
+  gate.
+
+In idle (clocks running, no traffic) the gates are closed. The top opens a
+slice's gate two cycles before a beat, a row or a ``cfg`` access reaches it,
+and closes it when ``busy`` falls. The top's units are gated on their own
+work, and synthesis adds enable-based gates below the roots. In ``shift``
+every gate is held open through its test enable.
+
+Scan
+----
+
+Registers are mapped to ``SDFH`` scan flops, which have a ``QN`` output only,
+so each flop inverts and every chain inverts the data once for each flop. The
+flops are swapped in after the floorplan and stitched by location after the
+first global placement.
+
+- Each slice has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``.
+- The top has nine. Chain ``2s + k`` (0 to 7) runs through chain ``k`` of
+  ``u_slice<s>`` and one eighth of the top's core registers. Chain 8 holds the
+  ring domain.
+- No chain crosses between clocks, so no lockup latches are needed, and no
+  chain ends on the first stage of a synchronizer.
+- ``scan_en`` reaches every flop through its own buffer tree.
+
+A slice chain holds about 2,850 flops and a top chain about 4,300 (estimates),
+so a full load takes about 43 us at 100 MHz. The stitched lengths will come
+from the scan stitch of each level, and the scan shift simulation runs every
+chain.
+
+Power grid
+----------
+
+- M1 and M2 rails run along the rows at both levels.
+- In the slice, M5 and M6 stripes cross the core, and the slice's power pins
+  are its M6 stripes. M5 straps cross the macros' M4 supply pins.
+- In the top's strip, M5 and M6 stripes cross the rows as in the slice.
+- The top's M8 and M9 mesh covers the whole outline and drops through M7
+  stripes, which cross the slices' M6 pins, to the slices and to the strip's
+  stripes. The top's power pins are its M9 stripes.
+
+The static IR drop limit of 2.5% per rail is shared between the levels,
+because a cell in a slice sees the top's drop to the slice's pins plus the
+slice's own. The top takes the larger share, since its mesh carries the current
+of all four slices and of the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static IR drop, per rail
+   * - slice, from its M6 pins
+     - 1.0%
+   * - top, from its M9 pins to the slice pins
+     - 1.5%
+   * - together
+     - 2.5%
+
+The analysis assumes 2 mW for each 128x64 macro (48 mW for the 24) and 3 mW
+for each 64x256 macro (6 mW). The standard-cell currents come from the
+workload run's activity.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - figure from
+   * - WNS after placement, SS, with scan, gates, OCV and uncertainty
+     - -50 ps or better before routing
+     - each level's placement run
+   * - accumulate loop, SS
+     - about 600 ps of the 970 ps left after uncertainty
+     - slice placement and routing runs
+   * - SRAM clock to output, SS
+     - 218 ps plus 10% derate, 240 ps (estimate, typical view)
+     - macro views
+   * - hold into SRAM pins
+     - 50 ps at every corner
+     - slice and top timing, SS and FF
+   * - SRAM clock lead over its drivers
+     - about 40 ps (estimate)
+     - slice's first clock tree run
+   * - skew of core registers across levels
+     - 100 ps
+     - flat timing across the hierarchy
+   * - static IR drop
+     - 1.0% slice, 1.5% top, 2.5% together
+     - power grid analysis at sign-off
+   * - SLVT share
+     - at most 28% of cells, each level
+     - routed netlist of each level
+   * - idle standard-cell power
+     - at most 15% of full load
+     - workload run, idle stretch against full load
+   * - slice utilization
+     - 51% at base freeze, about 55% in the final revision
+     - utilization check at freeze
+   * - latency, uncontended
+     - 12 cycles, limit 13
+     - latency run
+   * - throughput, C = 8
+     - at least 64 elements a cycle
+     - workload run
+
+No run has been made yet, so every figure here is a budget or an estimate.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+At most 28% of the cells of each level may be SLVT. We expect the accumulate
+loop, the shift choice and the long bus paths of the top to need SLVT cells,
+and the rest to map to RVT and LVT. The share is counted on the routed netlist
+of each level.
+
+Idle power
+~~~~~~~~~~
+
+With clocks running and no traffic, the standard cells may draw at most 15% of
+their full-load power, because the switch budgets the engine as idle between
+collectives. The root gates carry this limit. In idle only the trunk of the
+tree, the ring domain and the top's ungated port registers (about 1,160 of
+some 34,000 registers) keep switching, so we expect the idle figure to stay
+well under the limit (estimate). The figure will come from the workload run,
+which ends with an idle stretch with the clocks running.
+
+Final revision
+--------------
+
+The final revision adds stochastic rounding to the normalizer. It is built
+from a patch in ``eco/`` that is applied to a copy of the base RTL, and it has
+its own sign-off configuration with the base limits and the frozen base named
+in it. It keeps the base outline, pins and macro placement, and a check
+compares the three with the base. It has not been built yet.
+
+Two slice registers that the base revision reserves become active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - contents in the final revision
+   * - ``0x04``
+     - ``ROUND_MODE``
+     - ``[0]`` one selects stochastic rounding, zero keeps nearest even
+   * - ``0x08``
+     - ``ROUND_SEED``
+     - ``[31:0]`` seed of the rounding offsets
+
+In stochastic mode each lane gets an offset ``u[i]`` from 0 to ``2^s - 1``,
+hashed from the block index and the seed, and lane ``i`` becomes
+``floor((S[i] + u[i]) / 2^s)``. The hash is fixed with the final revision's
+RTL and its reference model. With ``ROUND_MODE`` zero the results equal the
+base revision's.
+
+The shift must then hold every lane in 16 bits whatever its own offset. It is
+the smallest ``s`` from 0 to 8 for which
+``floor((Smax + 2^s - 1) / 2^s) <= 32,767`` and
+``floor(Smin / 2^s) >= -32,768``, that is the largest offset applied to the
+most positive lane and zero offset to the most negative one. The
+nearest-even choice is not enough. A lane sum of 131,069 at C = 8 gives
+s = 2 under nearest even (32,767.25 rounds to 32,767), but an offset of 3
+lifts it to 32,768. The rule above picks s = 3 (row R2-3). The overflow
+rule is unchanged, with the offsets applied at the shift ``255 - E`` before
+the clamp.
+
+The base revision already carries the block index to the normalizer, so the
+change stays inside the normalizer. The new logic adds about 8% to the
+slice's 3,300 um² of standard cells, about 260 um², which raises utilization
+from 51.2% to 53.9%. Repair of the longer normalizer paths brings the estimate
+near 55%. The hash is computed while the shift is chosen, so the latency table
+is unchanged.
