@@ -286,7 +286,10 @@ status is ``00`` when the access was done, ``01`` when the core was in reset
 Registers
 ---------
 
-Registers are 32 bits. Unused bits read as zero. Counters saturate at their
+Registers are 32 bits. Unused bits read as zero, and a write to a read-only
+register is ignored and answered with status ``00``. A response with status
+``01`` or ``10`` carries zero data. ``CONTRIB`` holds what was written in its
+seven bits, and values outside 1 to 64 are not supported. Counters saturate at their
 largest value, and a write of any value clears them. Every register is in the
 core domain. A core reset returns them to their reset values, and a ring reset
 leaves them alone.
@@ -367,8 +370,9 @@ Resets
 Core reset alone (``core_rst_n`` low, ``ring_rst_n`` high):
 
 - Ingress beats are ignored, ``crd`` stays low and every ``egrN_valid`` is low
-  from the third ``core_clk`` edge after ``core_rst_n`` falls until the credits
-  return. Beats and results in the engine are lost, every slot is freed and
+  from the sixth ``core_clk`` edge after ``core_rst_n`` falls until the credits
+  return (three synchronizer stages, the clock gates opening and the reset
+  edge). Beats and results in the engine are lost, every slot is freed and
   every row count is cleared.
 - Registers return to their reset values. The host must write ``CONTRIB``
   again.
