@@ -96,8 +96,9 @@ consecutive cycles.
 
 - While ``core_rst_n`` is low the sender holds its count at zero and sends
   nothing. Credits held before the reset are discarded.
-- After the internal core reset is released, the engine returns six credits on
-  each link, one a cycle, starting in the first cycle after the release.
+- After a core reset the engine returns six credits on each link, one a
+  cycle. The sender samples the first of them at the fifth ``core_clk`` edge
+  after ``core_rst_n`` rises.
 - A credit sampled at edge k can be spent on a beat sampled at edge k + 1
   (a turnaround of one cycle).
 - Without contention, a beat sampled at edge k has its credit sampled by the
@@ -118,7 +119,8 @@ Each contributor sends exactly one exponent beat for each row of a chunk. The
 engine keeps, lane by lane, the largest exponent reported for each block of the
 row. Once C beats of a row have arrived, the row of maxima is returned on
 egress link ``r[1:0]`` and the row's count is cleared for the next chunk of the
-same parity. Rows return one at a time, in the order in which they complete.
+same parity. Rows of one parity return one at a time, in the order in which
+they complete. A row of one parity may overtake a row of the other.
 
 The two parities use separate tables. Each table accepts at most one exponent
 beat every two cycles. Exponent beats to one row in consecutive cycles, from

@@ -1,0 +1,20 @@
+// One exponent table, 64 rows of 32 block exponents, on a single-port SRAM macro.
+module rde_exp_table (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   row,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (row),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
