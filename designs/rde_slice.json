@@ -1,0 +1,78 @@
+{
+  "top": "rde_slice",
+  "files": [
+    "rtl/rde_pkg.sv",
+    "rtl/rde_regfile.sv",
+    "rtl/rde_slice.sv",
+    "rtl/rde_slice_acc.sv",
+    "rtl/rde_slice_counter.sv",
+    "rtl/rde_slice_egress.sv",
+    "rtl/rde_slice_fit.sv",
+    "rtl/rde_slice_norm.sv",
+    "rtl/rde_slice_queue.sv",
+    "rtl/rde_slice_regs.sv",
+    "rtl/rde_slice_round.sv",
+    "rtl/rde_slice_state.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nolina_rde_tb",
+    "files": [
+      "rtl/nolina_rde.sv",
+      "rtl/rde_clock_gate.sv",
+      "rtl/rde_crossbar.sv",
+      "rtl/rde_exp_table.sv",
+      "rtl/rde_exp_unit.sv",
+      "rtl/rde_ingress.sv",
+      "rtl/rde_regs.sv",
+      "rtl/rde_reset_sync.sv",
+      "rtl/rde_ring_core.sv",
+      "rtl/rde_ring_link.sv",
+      "rtl/rde_ring_node.sv",
+      "rtl/rde_slot_manager.sv",
+      "rtl/rde_sync.sv",
+      "model/rde_model_pkg.sv",
+      "model/rde_model.sv",
+      "tb/rde_ring_host.sv",
+      "tb/nolina_rde_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rde_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rde_slice/setup.tcl",
+    "sdc": [
+      "constraints/rde_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
