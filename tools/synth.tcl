@@ -21,6 +21,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells $synth_clock_gate -min_bits $synth_clock_gate_min_bits
+if {[info exists synth_ungated]} { set_clock_gating -except $synth_ungated }
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_func
