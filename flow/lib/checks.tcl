@@ -23,7 +23,17 @@ source $rc_script
 
 # UNCONSTRAINED ENDPOINTS
 tee -variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
-verdict endpoints [lmap line [split [string trim $messages] \n] { if {[string trim $line] eq ""} continue; string trim $line }]
+# An endpoint that only a set_max_delay bounds (a synchronizer's first stage behind an
+# asynchronous input) is constrained.
+set found {}
+foreach line [split [string trim $messages] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match {Warning: There are *} $line]} continue
+  set ends [find_timing_paths -to [get_pins -quiet $line] -path_delay max]
+  if {[llength $ends] && [[lindex $ends 0] is_path_delay]} continue
+  lappend found $line
+}
+verdict endpoints $found
 
 # MACROS
 # Each macro is fixed, lies inside the core on the manufacturing grid with its pins on tracks,

@@ -1,0 +1,97 @@
+# TOP LEVEL
+# The slices are placed as abstracts. SLICE_VIEWS names the folder of the slice's LEF and
+# Liberty, which the slice flow writes.
+TOP := $(BUILD)/nolina_rde
+TOP_SETUP := flow/nolina_rde/setup.tcl
+TOP_SDC := constraints/nolina_rde_func.sdc constraints/nolina_rde_shift.sdc
+SLICE_VIEWS ?= $(SLICE)/views
+TOP_VIEWS := $(SLICE_VIEWS)/rde_slice.lef $(addprefix $(SLICE_VIEWS)/rde_slice_,SS.lib TT.lib FF.lib)
+TOP_RTL ?= rtl/rde_pkg.sv $(filter-out rtl/rde_pkg.sv rtl/macro_models/% $(SLICE_RTL),$(call design_files,design.json))
+TOP_NETLIST := $(TOP)/synth/synth.v
+TOP_LEVEL := $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
+TOP_PLACED := $(TOP)/3_4_detail_place
+
+.PHONY: design-json synth-top floorplan-top place-top ci-top early-top check-floorplan-top check-floorplan-bad
+
+# DESIGN LIST
+# design.json is generated from the sources; CI fails when it is out of step with them.
+design-json:
+	$(PYTHON) scripts/design_json.py --check
+
+# SYNTHESIS
+synth-top: $(TOP_NETLIST)
+
+$(TOP)/synth.key: FORCE $(TOP_VIEWS)
+	@$(call update_key,$(TOP_RTL) $(TOP_LEVEL) tools/synth.tcl tools/tools.mk,$(TOP_RTL))
+
+$(TOP_NETLIST): $(TOP)/synth.key
+	@mkdir -p $(TOP)/logs
+	export FLOW_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) SYNTH_FILES="$(TOP_RTL)" SYNTH_OUT=$(@D) THREADS=$(THREADS); \
+	  $(SYNTHESIS) > $(TOP)/logs/1_synth.log 2>&1 || { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-040|SEQ-011' $(TOP)/logs/1_synth.log || true
+
+# LAYOUT STAGES
+# As the slice's, but a stage may come from the level's own folder.
+# $(call top_stage,STAGE,SCRIPT,INPUT,MORE_FILES)
+define top_stage
+$(TOP)/$(1).key: FORCE $(TOP_VIEWS)
+	@$$(call update_key,flow/lib/common.tcl $(2) $(4) $(TOP_LEVEL),)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).key $(3)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	export FLOW_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_IN=$(3) FLOW_OUT=$$@ \
+	  FLOW_REPORTS=$(TOP)/reports FLOW_NETLIST=$(3); \
+	  $$(LAYOUT) $$(LAYOUT_LOG) $(TOP)/logs/$(1).log $(2) > /dev/null \
+	  || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
+	@test -s $$@
+endef
+
+$(eval $(call top_stage,2_1_floorplan,flow/lib/floorplan.tcl,$(TOP_NETLIST),flow/nolina_rde/floorplan.tcl))
+$(eval $(call top_stage,2_2_scan_swap,flow/lib/scan_swap.tcl,$(TOP)/2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_taps,flow/lib/taps.tcl,$(TOP)/2_2_scan_swap.odb))
+$(eval $(call top_stage,2_4_pdn,flow/nolina_rde/pdn.tcl,$(TOP)/2_3_taps.odb))
+$(eval $(call top_stage,2_5_clock,flow/nolina_rde/clock.tcl,$(TOP)/2_4_pdn.odb))
+$(eval $(call top_stage,3_1_global_place,flow/lib/global_place.tcl,$(TOP)/2_5_clock.odb))
+$(eval $(call top_stage,3_2_scan_stitch,flow/nolina_rde/scan_stitch.tcl,$(TOP)/3_1_global_place.odb))
+$(eval $(call top_stage,3_3_repair,flow/lib/repair.tcl,$(TOP)/3_2_scan_stitch.odb))
+$(eval $(call top_stage,3_4_detail_place,flow/lib/detail_place.tcl,$(TOP)/3_3_repair.odb))
+
+floorplan-top: $(TOP)/2_5_clock.odb
+place-top: $(TOP_PLACED).odb
+
+# CHECKS
+# The constraints and supplies in both modes on the stitched design, then the floorplan and
+# scan targets on the placed one.
+ci-top: $(TOP)/3_2_scan_stitch.odb check-floorplan-top check-floorplan-bad design-json
+	for mode in func shift; do \
+	  export FLOW_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_IN=$< FLOW_REPORTS=$(TOP)/reports FLOW_MODE=$$mode; \
+	  $(LAYOUT) $(LAYOUT_LOG) $(TOP)/logs/checks_$$mode.log flow/lib/checks.tcl > /dev/null \
+	  || { grep -E 'CHECK|Error|ERROR' $(TOP)/logs/checks_$$mode.log; exit 1; }; \
+	  grep '^CHECK' $(TOP)/logs/checks_$$mode.log; \
+	done
+
+check-floorplan-top: $(TOP_PLACED).odb
+	export CHECK_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) CHECK_DESIGN=$<; \
+	  $(LAYOUT) $(LAYOUT_LOG) $(TOP)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep '^FLOORPLAN' $(TOP)/logs/check_floorplan.log; exit 1; }
+	@grep '^FLOORPLAN' $(TOP)/logs/check_floorplan.log
+
+# The bad floorplan has a slice in the wrong orientation and egress pins on the south edge. This
+# target passes only when the check fails on it, and for those two reasons.
+check-floorplan-bad:
+	@mkdir -p $(TOP)/logs
+	export CHECK_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) CHECK_DESIGN=tests/cases/nolina_rde_bad_floorplan.def; \
+	  if $(LAYOUT) $(LAYOUT_LOG) $(TOP)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	grep -q 'FLOORPLAN MISS orientation: u_slice1 .* is R0, not MY' $(TOP)/logs/check_floorplan_bad.log
+	grep -q 'FLOORPLAN MISS pins: .*egr2_valid is on the south edge, not north' $(TOP)/logs/check_floorplan_bad.log
+	@echo "the floorplan check fails on the bad floorplan, as it must"
+
+early-top: $(TOP_PLACED).odb
+	signoff run signoff/nolina_rde.toml -j $(THREADS) --early $(TOP_PLACED).def --out $(BUILD)/signoff/nolina_rde.early
+
+signoff-top:
+	signoff run signoff/nolina_rde.toml -j $(THREADS)
+
+CI_TARGETS += ci-top early-top
+SIGNOFF_TARGETS += signoff-top

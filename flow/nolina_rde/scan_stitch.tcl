@@ -1,0 +1,176 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+open_stage
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set band [ord::microns_to_dbu 5.0]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Serpentine through bands of rows, from south to north.
+proc serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [$flop getName] $flop]
+  }
+  lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+proc port_net {name} {
+  set port [$::block findBTerm $name]
+  if {$port eq "NULL"} { error "no port $name" }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $port connect $net
+  }
+  return $net
+}
+
+# The clock port behind a register, through buffers and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set through [$driver getInst]
+    set clock_input [$through findITerm CLK]
+    if {$clock_input eq "NULL"} { set clock_input [$through findITerm A] }
+    if {$clock_input eq "NULL"} break
+    set net [$clock_input getNet]
+  }
+  error "[$inst getName] has no clock port"
+}
+
+# The input port that drives a net, through buffers and the inverter pairs that placement adds.
+proc input_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# A synchronizer's first stage takes its data, through at most a few gates (its reset), from an
+# asynchronous input or from a register of the other clock.
+proc first_stage {inst domain} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach port [$net getBTerms] {
+        if {[$port getName] in $::async_inputs} { return 1 }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {[$source findITerm CLK] ne "NULL" && [$source findITerm SI] ne "NULL"} {
+        if {[clock_port $source] ne $domain} { return 1 }
+        continue
+      }
+      foreach term [$source getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend next [$term getNet] }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Strings the flops from the input net to the output net. A chain never ends on a
+# synchronizer's first stage, because its output would then feed more than the next stage.
+proc stitch {name in_net flops out_term domain} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_stage [lindex $flops $index] $domain]} break
+  }
+  if {$index < 0} { error "$name has only synchronizer stages" }
+  set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  set previous $in_net
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $::block scan_[$flop getName]]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  $out_term disconnect
+  $out_term connect $previous
+  set kind [expr {[llength $flops] % 2 ? "inverting" : "non-inverting"}]
+  return "$name: [llength $flops] flops on $domain, $kind, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+}
+
+# FLOPS BY CLOCK
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+  switch [clock_port $inst] {
+    core_clk { lappend core_flops $inst }
+    ring_clk { lappend ring_flops $inst }
+    default { error "[$inst getName] is on an unknown clock" }
+  }
+}
+if {![llength $core_flops] || ![llength $ring_flops]} { error "no scan flops on one of the clocks" }
+
+# CORE CHAINS
+# Chain k runs from scan_in[k] through a share of the core flops into the slice chain that the
+# RTL joins to that port, and leaves through the slice to scan_out[k]. The core flops are parted
+# by x, and the shares go to the chains in the order of their slice inputs from west to east.
+set entries {}
+foreach slice [lmap cell [get_cells -hierarchical -filter "ref_name == $slice_master"] { $block findInst [get_full_name $cell] }] {
+  foreach term [$slice getITerms] {
+    if {![string match {scan_in*} [[$term getMTerm] getName]]} continue
+    set port [input_port [$term getNet]]
+    if {$port eq ""} { error "[$slice getName]/[[$term getMTerm] getName] is not joined to a scan input port" }
+    lassign [$term getAvgXY] found x y
+    lappend entries [list $x $port $term]
+  }
+}
+set core_chains [expr {$scan_chains - 1}]
+if {[llength $entries] != $core_chains} { error "found [llength $entries] slice chains for $core_chains core chains" }
+set entries [lsort -integer -index 0 [lsort -dictionary -index 1 $entries]]
+
+set by_x [lmap entry [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
+set share [expr {([llength $by_x] + $core_chains - 1) / $core_chains}]
+set report [open $reports/scan_chains.rpt w]
+foreach entry $entries index [lsearch -all $entries *] {
+  lassign $entry x port term
+  set in_net [$term getNet]
+  $term disconnect
+  set group [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+  puts $report [stitch "$port to [[$term getInst] getName]" $in_net [serpentine $group $band] $term core_clk]
+}
+
+# RING CHAIN
+# The ring domain has its own chain, which the RTL ends on a constant; the tie cell gives way.
+set ring_port "scan_in\[$scan_ring_chain\]"
+set out_net [port_net "scan_out\[$scan_ring_chain\]"]
+foreach iterm [$out_net getITerms] {
+  if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+}
+set out_port [$block findBTerm "scan_out\[$scan_ring_chain\]"]
+$out_port disconnect
+set ring_out [odb::dbNet_create $block scan_ring_out]
+$out_port connect $ring_out
+set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$scan_ring_chain]
+lassign [$out_port getFirstPinLocation] found x y
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+[$buffer findITerm Y] connect $ring_out
+puts $report [stitch "$ring_port to scan_out\[$scan_ring_chain\]" [port_net $ring_port] [serpentine $ring_flops $band] [$buffer findITerm A] ring_clk]
+close $report
+puts [exec cat $reports/scan_chains.rpt]
+
+report_stage scan_stitch
+save_stage
+write_verilog [file rootname $::env(FLOW_OUT)].v

@@ -1,0 +1,124 @@
+set design nolina_rde
+set level_dir [file dirname [file normalize [info script]]]
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs [lmap tag $vt_tags { file join $platform lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+
+# Liberty of one corner (SS, TT or FF) for every threshold flavour.
+proc corner_libs {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group stamp suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
+      lappend files [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib${suffix}]
+    }
+  }
+  return $files
+}
+set libs_slow [corner_libs SS]
+set libs_typical [corner_libs TT]
+set libs_fast [corner_libs FF]
+
+# MACROS
+# The slice views come from the slice flow, and SLICE_VIEWS can point at others.
+set slice_views build/rde_slice/views
+if {[info exists ::env(SLICE_VIEWS)]} { set slice_views $::env(SLICE_VIEWS) }
+set slice_master rde_slice
+set table_master fakeram7_64x256
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef $slice_views/rde_slice.lef]
+# The exponent tables have a typical view only, which stands in at every corner.
+set macro_libs [list $lib_dir/fakeram7_64x256.lib $slice_views/rde_slice_SS.lib]
+set macro_libs_typical [list $lib_dir/fakeram7_64x256.lib $slice_views/rde_slice_TT.lib]
+set macro_libs_fast [list $lib_dir/fakeram7_64x256.lib $slice_views/rde_slice_FF.lib]
+
+# CONSTRAINTS
+set sdc_func constraints/nolina_rde_func.sdc
+set sdc_shift constraints/nolina_rde_shift.sdc
+
+# SYNTHESIS
+# Flops without a scan twin, latches and scan flops are barred so that every register maps to a
+# DFFHQN that the floorplan stage can swap for an SDFH. The root clock gates are instantiated.
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
+  ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+}
+set synth_clock_gate ICGx1_ASAP7_75t_R
+# Sets under 16 bits keep their multiplexers, so the tree has fewer and larger gated branches.
+set synth_clock_gate_min_bits 16
+# Registers at the ports stay on the free clock, so that port budgets see no gate's delay.
+set synth_ungated {u_ingress*.capture_* u_ring_node.u_link.rx_word* u_ring_node.u_link.tx_valid* u_ring_node.u_link.tx_word*}
+set synth_tie_high {TIEHIx1_ASAP7_75t_R H}
+set synth_tie_low {TIELOx1_ASAP7_75t_R L}
+set synth_port_buffer BUFx2_ASAP7_75t_R
+set synth_blackboxes {fakeram7_64x256 rde_slice}
+set synth_effort medium
+# Synthesis times with a late derate 5% over the sign-off one, to leave room for placement.
+set synth_late_derate 1.10
+
+# FLOORPLAN
+# The outline follows from the slice outline: two slice columns and rows with a channel between
+# them, the strip of top logic on the south side, and margins on the other edges.
+set core_margin 1.08
+set slice_channel 12.0
+set strip_height 54.0
+set west_margin 6.0
+set east_margin 6.0
+set north_margin 6.0
+set macro_halo 2.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set max_outline_ratio 1.5
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+# Rails and the M5 and M6 stripes feed the standard cells. M7 crosses the slices' M6 pins, and
+# M8 and M9 carry the mesh. The cut pitches keep pdngen's via arrays inside the deck's spacing.
+set pdn_pin_layer M9
+set pdn_rails {M1 M2}
+set pdn_rail_width 0.018
+set pdn_rail_pitch 0.54
+# layer, width, spacing, pitch, offset
+set pdn_stripes {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.256 10.8 2.0}
+  {M8 1.6 1.0 21.6 4.0}
+  {M9 1.6 1.0 21.6 4.0}
+}
+set pdn_cut_pitch {M6 0.078 M8 0.114}
+set pdn_macro_straps {
+  {M5 0.12 0.072 2.7 1.0}
+}
+# M8 and M9 have no resistance in the platform; these are the extraction rules' values.
+set pdn_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# SCAN
+# Chains 0 to 7 each run through one slice chain and a share of the core flops; chain 8 holds
+# the ring domain.
+set scan_chains 9
+set async_inputs {core_rst_n ring_rst_n}
+set scan_ring_chain 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.55
+set place_timing_driven 1
+set routing_layers M2-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
+
+# REPAIR
+set setup_margin 0.0
+# The repair counts the slices and tables as used area, so the top's bound sits higher than the
+# slice's although the strip and channels are no fuller.
+set max_utilization 95
