@@ -166,7 +166,7 @@ Egress links
 
 Four links, ``egr0`` to ``egr3``, leave on the north edge, each with
 ``egrN_valid``, ``egrN_header[31:0]`` and ``egrN_data[16*NORM_LANES-1:0]``,
-driven from registers. There is no back-pressure. ``NORM_LANES`` is 16 in this
+driven from registers. There is no back-pressure. ``NORM_LANES`` is 8 in this
 revision. While ``egrN_valid`` is low, the header and data hold the values of
 the link's last beat (after a reset, until the first beat, they are undefined).
 

@@ -56,10 +56,11 @@ hardened once and placed four times. Slice ``s`` serves the blocks with
 
 The slice parameter ``NORM_LANES`` sets the normalizer's lanes per cycle and
 moves the slice's size more than anything else. Values from 8 to 32 are
-acceptable, and this revision uses 16, the smallest that keeps the full rate
-at C = 1. Placed counts include port buffers, hold buffers and timing repair,
-which synthesis does not show, so we size each level from its first
-placement and not from synthesis (the design review, row DR-8).
+acceptable. Placed counts include port buffers, hold buffers and timing
+repair, which synthesis does not show, so we size each level from its first
+placement and not from synthesis (the design review, row DR-8). This revision
+uses 8 lanes, whose placed slice lies nearest the planned 22,000 cells (the
+run record on the lane count). The full rate then holds from C = 2.
 
 Clocks, modes and resets
 ------------------------
@@ -193,7 +194,7 @@ Slice
 - Completion queue. A completed block stays in its slot, and its slot number
   joins the queue.
 - Normalizer, described below.
-- Egress. ``NORM_LANES`` results a cycle, so a block leaves as two beats. A
+- Egress. ``NORM_LANES`` results a cycle, so a block leaves as four beats. A
   row of maxima waits in a one-entry buffer and alternates with results when
   both wait. When the row has left, the slice pulses ``row_done``.
 - Registers ``CONTRIB``, ``BLOCKS_DONE``, ``OVERFLOWS`` and ``EXTRA_BEATS``,
@@ -394,8 +395,8 @@ and registers 200.
   the egress pins.
 - About 380 pins lie on the south edge between the columns, with the clock pin
   at its middle. On every fourth M5 track (0.192 um) they take 73 um, just
-  the width between the halos. The 289 egress pins lie on the north edge
-  between the columns, one every 0.25 um. Pins are on M5, or M4 where a
+  the width between the halos. The 161 egress pins lie on the north edge
+  between the columns. Pins are on M5, or M4 where a
   horizontal layer is needed.
 - A margin of 1.08 um (four rows) between core and outline holds the pin
   access and the edge of the power grid.
@@ -488,8 +489,8 @@ values an M7 wire across a slice (about 124 um) has 1.55 kOhm and 18 fF, about
 
 Each ingress link and its ``crd`` bit take a quarter of the south edge,
 290 pins in 51 um, one every 0.18 um. Each egress link leaves on the north
-edge above the column of its slice, so two links share each 96 um column,
-578 pins at one every 0.17 um. These pins are on M5. The ring, reset and scan
+edge above the column of its slice, so two links share each column, 322
+pins in all. These pins are on M5. The ring, reset and scan
 pins lie on the west edge beside the strip, on M4, and ``core_clk`` enters on
 the west edge at the height of the horizontal channel.
 

@@ -2,7 +2,7 @@
 package rde_pkg;
 
   // SIZES
-  localparam int NORM_LANES = 16;                 // result lanes per cycle and slice
+  localparam int NORM_LANES = 8;                  // result lanes per cycle and slice
   localparam int EGR_WIDTH = 16 * NORM_LANES;     // egress data bits
   localparam int LANES = 16;                      // mantissas per beat
   localparam int ACC_WIDTH = 24;                  // accumulator bits
