@@ -1,0 +1,98 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level on its own. A few limits of the
+specification span both levels or need a simulation that it does not run, so we
+check them with our own scripts. ``make own-checks`` runs them all after the
+sign-off runs of both levels, and ``own-checks-slice`` and ``own-checks-top``
+run each level's share. Each check prints one line,
+``CHECK name PASS|FAIL figure limit``, and its target fails on a miss and on
+any input that it cannot read.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (target)
+     - limit
+     - script
+     - seen to fail on
+   * - flat timing across the hierarchy (``own-flat-timing``)
+     - no negative setup or hold slack, modes ``func`` and ``shift``, slow and
+       fast corners
+     - ``scripts/flat_timing/flat_timing.tcl``, ``summary.py``
+     - ``tests/cases/flat_timing_bad.sdc``, 2 ns of clock uncertainty
+   * - clock skew across the hierarchy (``own-clock-skew``)
+     - 100 ps spread of clock arrival over the flops of both levels, for
+       ``core_clk`` and ``ring_clk`` apart
+     - the same sessions
+     - the same file, which slows the cells of ``u_slice0`` threefold
+   * - SLVT share (``own-slvt-slice``, ``own-slvt-top``)
+     - 28% of the standard cells of each level
+     - ``scripts/slvt_share.py``
+     - ``tests/cases/slvt_heavy.v``, three SLVT cells in four
+   * - idle power (``own-idle-power``)
+     - idle standard-cell power at most 15% of the busy window's
+     - ``scripts/idle_power/``
+     - ``tests/cases/idle_power_busy_as_idle.windows``, the busy window taken
+       as idle (100%)
+   * - IR drop of both levels (``own-ir-total``)
+     - 2.5% of the supply, the slice's and the top's static drop added
+     - ``scripts/ir_total.py``
+     - ``tests/cases/ir_slice_report.json`` and ``ir_top_report.json``, 2.6%
+   * - scan shift (``own-scan-slice``, ``own-scan-top``)
+     - every chain delivers its pattern after exactly its length, inverted
+       when the length is odd
+     - ``scripts/scan_shift/chains.py``
+     - ``tests/cases/scan_shift_bad.v``, a flop with its scan enable tied low
+   * - reset from unknown state (``own-xprop-slice``, ``own-xprop-top``)
+     - no control output unknown once reset has acted
+     - ``scripts/xprop/``
+     - ``tests/cases/xprop_bad_slice.v``, a ``busy`` flop without reset
+
+``make own-checks-bad`` runs each check on its bad input and passes only when
+every one fails, and fails in the way listed.
+
+Inputs
+------
+
+The checks read each level's final netlist and the parasitics that the
+sign-off run extracted at each corner (``SS`` for slow, ``FF`` for fast and
+``TT`` for power). The top is linked flat with a copy of the slice netlist for
+each instance, and the slice parasitics are read under each instance's path.
+With ``OWN_INPUTS=estimated`` the checks take a stage before routing instead,
+by default the slice's clock tree stage and the top's placement, and estimate
+wire parasitics from the placement. Figures from that mode are estimates.
+
+Notes
+-----
+
+- Flat timing reads the top's constraints of each mode, with the clocks
+  propagated and the port budgets counted from the flat design's mean clock
+  arrival. The slice's register files keep the slice's 10% derate, as they
+  have a typical view only.
+- Skew is the spread of each flop's clock arrival, taken midway between early
+  and late. Macros are clocked early on purpose and clock gates are no sinks,
+  so both are left out.
+- The SLVT share counts standard cells without taps, fillers and decaps.
+- Idle power comes from the workload run on the netlists of both levels. The
+  run prints its busy and idle windows, the nets of the top and of the slices
+  are dumped from the start of the busy window, and power is computed at the
+  typical corner for each window. Macros and pads are left out.
+- The IR total can only fail where a level is at or over its own limit,
+  because the two limits add up to 2.5%. It stays as a guard on the sum.
+- The scan check traces every chain in the netlist, through the slice chains
+  at the top, and compares the lengths with the flow's scan report. It then
+  shifts 256 bits of a pseudo-random pattern through every chain at 100 MHz
+  with ``scan_en`` high and the resets inactive, and checks each bit at
+  ``scan_out`` after exactly the chain's length. Both clocks run in phase.
+- The reset check starts the netlists from unknown state with both resets low
+  and no traffic, and samples the control outputs at every core cycle: ``crd``,
+  the egress valids, ``ring_out_valid`` and ``ring_out_data`` at the top, and
+  ``busy``, ``rel_valid``, ``row_done`` and ``egr_valid`` of every slice. At
+  the top, sampling starts 80 ns after the resets fall, the reset length that
+  the specification sets, and goes on for 2,800 core cycles after the release.
+  At the slice it starts two edges after ``rst_n`` falls and goes on for 2,000
+  cycles after the release.
