@@ -55,8 +55,8 @@ None of them has run yet.
        a cycle.
      - high
      - Six entries a link. The interface specification fixes the sender's
-       turnaround at one cycle and the loop at three, and six entries cover
-       the loop and three cycles of contention.
+       turnaround at one cycle and the loop at four, and six entries cover
+       the loop and two cycles of contention.
      - ``workload``, throughput of at least 64 elements a cycle
    * - DR-5
      - Nothing lets a slice slow the crossbar. With 8 normalizer lanes at

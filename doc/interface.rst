@@ -102,8 +102,8 @@ consecutive cycles.
 - A credit sampled at edge k can be spent on a beat sampled at edge k + 1
   (a turnaround of one cycle).
 - Without contention, a beat sampled at edge k has its credit sampled by the
-  sender at edge k + 2, so a credit loop takes three cycles. Six entries cover
-  the loop and three cycles of contention.
+  sender at edge k + 3, so a credit loop takes four cycles. Six entries cover
+  the loop and two cycles of contention.
 
 A beat that arrives with all six entries full is dropped and counted in
 ``PROTO_ERRORS``, and no credit comes back for it. A beat of an invalid kind is

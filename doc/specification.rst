@@ -148,7 +148,7 @@ Top
 - Ingress, one for each link. A capture register at the pins, a buffer of six
   entries with bypass, and the credit return on ``crd[i]``. Header decode
   separates exponent beats from mantissa beats. Six entries cover the
-  three-cycle credit loop and three cycles of contention.
+  four-cycle credit loop and two cycles of contention.
 - Slot manager. A busy flag and a tag ``{p, b[10:8]}`` for each of the 256
   slots, 64 in each slice. The first mantissa beat of a block claims its slot,
   and claims for one block from several links in one cycle merge. At the claim
