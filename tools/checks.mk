@@ -25,7 +25,7 @@ IR_TOTAL_LIMIT_PCT := 2.5
 # By default the checks read each level's final netlist and parasitics as sign-off extracted them.
 # OWN_INPUTS=estimated reads a stage before routing instead, with placement estimates.
 OWN_INPUTS ?= final
-OWN_SLICE_SIGNOFF ?= $(SLICE)/signoff_run
+OWN_SLICE_SIGNOFF ?= $(BUILD)/signoff/rde_slice
 OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/nolina_rde
 OWN_SLICE_SCAN_REPORT ?= $(SLICE)/reports/scan_chains.rpt
 OWN_TOP_SCAN_REPORT ?= $(TOP)/reports/scan_chains.rpt
