@@ -31,7 +31,8 @@ SLICE_SDC := constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc
 SLICE_RTL ?= $(call design_files,designs/rde_slice.json)
 SLICE_NETLIST := $(SLICE)/synth/synth.v
 
-.PHONY: synth floorplan place clock views ci-slice eqcheck-slice early-slice signoff-slice
+.PHONY: synth floorplan place clock route eco final gds-slice image-slice views ci-slice eqcheck-slice \
+  early-slice signoff-slice
 
 synth: $(SLICE_NETLIST)
 
@@ -70,18 +71,46 @@ $(eval $(call layout_stage,$(SLICE),3_2_scan_stitch,scan_stitch,$(SLICE)/3_1_glo
 $(eval $(call layout_stage,$(SLICE),3_3_repair,repair,$(SLICE)/3_2_scan_stitch.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),3_4_detail_place,detail_place,$(SLICE)/3_3_repair.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),4_1_clock_tree,clock_tree,$(SLICE)/3_4_detail_place.odb,$(SLICE_LEVEL) flow/rde_slice/clock.tcl))
+$(eval $(call layout_stage,$(SLICE),5_1_global_route,global_route,$(SLICE)/4_1_clock_tree.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),5_2_antenna,antenna,$(SLICE)/5_1_global_route.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),5_3_detail_route,detail_route,$(SLICE)/5_2_antenna.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),5_4_fill,fill,$(SLICE)/5_3_detail_route.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),5_5_eco,eco,$(SLICE)/5_4_fill.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),6_final,final,$(SLICE)/5_5_eco.odb,$(SLICE_LEVEL)))
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+# GDS AND PICTURE
+# The routed DEF is streamed with the kit's layer map and the cell libraries' GDS merged in. The
+# register files have no layout and stay empty black boxes, as sign-off takes them.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+slice_setting = $$(echo 'source $(SLICE_SETUP); puts [concat $(1)]' | tclsh)
+
+$(SLICE)/gds.key: FORCE
+	@$(call update_key,flow/lib/gds_merge.py $(SLICE_SETUP),)
+
+$(SLICE)/6_final.gds: $(SLICE)/gds.key $(SLICE)/6_final.def
+	$(KLAYOUT_PYTHON) flow/lib/gds_merge.py --def $(SLICE)/6_final.def \
+	  --tech $(call slice_setting,$$klayout_tech) \
+	  --lef $(call slice_setting,$$tech_lef $$cell_lefs $$macro_lefs) \
+	  --gds $(call slice_setting,$$cell_gds) --black-box $(call slice_setting,$$macro_master) \
+	  --out $@ > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
+	@tail -1 $(SLICE)/logs/6_gds.log
+
+$(SLICE)/reports/final.png: $(SLICE)/6_final.gds flow/lib/layout_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/layout_image.py --gds $< --out $@ --width 700 \
+	  --layer 30/0 '#c8c8c8' --layer 40/0 '#3060d0' --layer 50/0 '#d04040' --layer 60/0 '#30a050'
 
 # VIEWS
-# LEF and a timing model at each corner, for the top, from the slice with its clock tree.
+# LEF and a timing model at each corner, for the top, from the routed slice.
 SLICE_VIEWS_DIR := $(SLICE)/views
 $(SLICE)/views.key: FORCE
-	@$(call update_key,flow/lib/common.tcl flow/lib/views.tcl $(SLICE_LEVEL),)
+	@$(call update_key,flow/lib/common.tcl flow/lib/views_routed.tcl $(SLICE_LEVEL),)
 
-$(SLICE_VIEWS_DIR)/rde_slice_%.lib: $(SLICE)/views.key $(SLICE)/4_1_clock_tree.odb
+$(SLICE_VIEWS_DIR)/rde_slice_%.lib: $(SLICE)/views.key $(SLICE)/6_final.odb
 	@mkdir -p $(@D)
-	export FLOW_SETUP=$(SLICE_SETUP) FLOW_IN=$(SLICE)/4_1_clock_tree.odb FLOW_REPORTS=$(SLICE)/reports \
+	export FLOW_SETUP=$(SLICE_SETUP) FLOW_IN=$(SLICE)/6_final.odb FLOW_REPORTS=$(SLICE)/reports \
 	  FLOW_VIEWS=$(@D) FLOW_CORNER=$(corner_$*); \
-	  $(LAYOUT) $(LAYOUT_LOG) $(SLICE)/logs/views_$*.log flow/lib/views.tcl > /dev/null \
+	  $(LAYOUT) $(LAYOUT_LOG) $(SLICE)/logs/views_$*.log flow/lib/views_routed.tcl > /dev/null \
 	  || { tail -20 $(SLICE)/logs/views_$*.log; exit 1; }
 corner_SS := slow
 corner_TT := typical
@@ -91,6 +120,11 @@ $(SLICE_VIEWS_DIR)/rde_slice.lef: $(SLICE_VIEWS_DIR)/rde_slice_SS.lib
 floorplan: $(SLICE)/2_4_pdn.odb
 place: $(SLICE)/3_4_detail_place.odb
 clock: $(SLICE)/4_1_clock_tree.odb
+route: $(SLICE)/5_4_fill.odb
+eco: $(SLICE)/5_5_eco.odb
+final: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
+image-slice: $(SLICE)/reports/final.png
 views: $(addprefix $(SLICE_VIEWS_DIR)/rde_slice,.lef _SS.lib _TT.lib _FF.lib)
 
 # CHECKS
@@ -111,7 +145,8 @@ eqcheck-slice: $(SLICE)/3_2_scan_stitch.odb
 early-slice: $(SLICE)/3_4_detail_place.odb
 	signoff run signoff/rde_slice.toml -j $(THREADS) --early $(SLICE)/3_4_detail_place.def --out $(SLICE)/early
 
-signoff-slice:
+# The whole sign-off of the slice, from whatever the checkout has to build.
+signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
 	signoff run signoff/rde_slice.toml -j $(THREADS)
 
 # TOP LEVEL
@@ -119,10 +154,13 @@ signoff-slice:
 CI_TARGETS := ci-slice eqcheck-slice early-slice
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
+-include tools/checks.mk
 
 .PHONY: ci signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
+# The own checks read the sign-off command's outputs, so they run after it.
 signoff: $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory own-checks
 
 design-json-slice:
 	$(PYTHON) designs/rde_slice.py

@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Times are in ps at the SS
-corner unless stated, hold at FF. Cell counts are placed instances, with taps
-and macros. Each run has its record beside this table.
+One row for each run that decided something, and for the rebuilds between
+them. Times are in ps at the SS corner unless stated, hold at FF. Cell counts
+are placed instances, with taps and macros. From detailed route on, slacks are
+on extracted wires. Each run that decided something has its record beside
+this table.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +19,7 @@ and macros. Each run has its record beside this table.
      - overflow
      - DRC
      - area (um2)
+     - date
      - commit
    * - `lanes-8 <norm-lanes.rst>`_
      - slice, ``NORM_LANES`` = 8
@@ -27,6 +30,7 @@ and macros. Each run has its record beside this table.
      - not run
      - not run
      - 5,713 cells, 24,632 instances
+     - 2026-12-22
      - d09e6a1, lane count edited
    * - `lanes-16 <norm-lanes.rst>`_
      - slice, ``NORM_LANES`` = 16
@@ -37,6 +41,7 @@ and macros. Each run has its record beside this table.
      - not run
      - not run
      - 5,946 cells, 26,431 instances
+     - 2026-12-22
      - d09e6a1
    * - `lanes-32 <norm-lanes.rst>`_
      - slice, ``NORM_LANES`` = 32
@@ -47,4 +52,49 @@ and macros. Each run has its record beside this table.
      - not run
      - not run
      - 6,530 cells, 30,793 instances
+     - 2026-12-22
      - d09e6a1, lane count edited
+   * - slice-r0
+     - slice
+     - clock tree
+     - +11
+     - 0
+     - +10
+     - not run
+     - not run
+     - 6,126 (28,282 instances)
+     - 2026-12-22
+     - 7ecfe2d
+   * - `slice-r1 <slice-r1.rst>`_
+     - slice
+     - detailed route
+     - +11.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - about 6,100
+     - 2026-12-22
+     - 7ecfe2d with the route stages
+   * - `slice-r2 <slice-r2.rst>`_
+     - slice
+     - final, GDS, views, whole sign-off
+     - +18.7 (sign-off +23.6)
+     - 0
+     - +4.1 (sign-off +3.8)
+     - 0
+     - 0
+     - 6,067
+     - 2026-12-22
+     - 26f3afe with the route stages
+   * - slice-r3
+     - slice, ``NORM_LANES`` = 8
+     - final, GDS, views; sign-off slack, electrical, clocks
+     - +22.3 (sign-off +28.5)
+     - 0
+     - +3.4 (sign-off +3.3)
+     - 0
+     - 0
+     - 5,841
+     - 2026-12-23
+     - 5dde719 with the route stages

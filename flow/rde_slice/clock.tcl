@@ -1,5 +1,6 @@
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # REGISTER FILES
 # The register files stay off the tree, which would balance them against the registers. They
@@ -18,23 +19,50 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# One buffer on the root net for each column of register files, beside their pins.
-set root [[$block findBTerm core_clk] getNet]
-foreach side {west east} {
-  set column {}
-  foreach iterm $ram_clocks {
-    set box [[$iterm getInst] getBBox]
-    set west [expr {[$box xMin] < ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-    if {$west == ($side eq "west")} { lappend column $iterm }
-  }
-  set net [odb::dbNet_create $block ram_clock_$side]
-  $net setSigType CLOCK
-  foreach iterm $column { $iterm connect $net }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ram_clock_buffer_$side]
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  set box [[[lindex $column 2] getInst] getBBox]
-  set x [expr {$side eq "west" ? [$box xMax] + [ord::microns_to_dbu [expr {$macro_halo + 1}]] : [$box xMin] - [ord::microns_to_dbu [expr {$macro_halo + 2}]]}]
-  $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+# REGISTER FILE BRANCH
+# The clock port is driven by a small cell (the constraints' driver), so its net carries only
+# the tree's root buffer and this branch's own root, both beside the pin. The branch then runs
+# to a buffer at the middle of each column, and from there to one buffer at each register
+# file's clock pins. One buffer for a whole column left 300 ps of slew at the pins and clocked
+# them after the registers at the fast corner, which cost over a thousand hold buffers.
+proc add_clock_buffer {name master input x y} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set branch [add_clock_buffer ram_clock_root $clock_root_buffer $port_net \
+  [expr {[ord::dbu_to_microns $port_x] + 2.0}] [expr {[ord::dbu_to_microns $port_y] + 1.5}]]
+
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach side {west east} {
+  set rams {}
+  foreach iterm $ram_clocks {
+    set inst [$iterm getInst]
+    if {([[$inst getBBox] xMin] < $middle_x) == ($side eq "west") && $inst ni $rams} { lappend rams $inst }
+  }
+  set rams [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} $rams]
+
+  # Buffers stand just inside the halo, level with the clock pins.
+  set step [expr {$macro_halo + 0.5}]
+  set pin_box [[[lindex $rams 1] findITerm [lindex $macro_clock_pins 0]] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+  set x [expr {$side eq "west" ? $pin_x + $step : $pin_x - $step - 2.0}]
+  set column [add_clock_buffer ram_clock_buffer_$side [lindex $clock_buffers end] $branch \
+    $x [expr {[ord::dbu_to_microns [$pin_box yMin]] - 3.0}]]
+
+  foreach ram $rams level {south middle north} {
+    set pin_box [[$ram findITerm [lindex $macro_clock_pins 0]] getBBox]
+    set net [add_clock_buffer ram_clock_buffer_${side}_$level [lindex $clock_buffers 1] $column \
+      $x [ord::dbu_to_microns [$pin_box yMin]]]
+    foreach pin $macro_clock_pins { [$ram findITerm $pin] connect $net }
+  }
 }

@@ -102,4 +102,23 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set macro_clock_pins {rclk wclk}
-set hold_margin 10
+# Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone, so the
+# tree's hold repair keeps 5 ps. The ECO stage mends what routing takes beyond that.
+set hold_margin 5
+
+# ROUTING
+# Clock trunks go on M5 and M6, whose resistance the tree was built with. Global routing keeps
+# back part of every layer for the detailed router, most on M2, where the cell pins are reached.
+set clock_routing_layers M5-M6
+set route_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set antenna_margin 10
+# Every flavour's rows need fill of their own implant.
+set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+
+# ECO
+# The last hold misses are mended on extracted wires with a little margin, since sign-off
+# extracts afresh with its own rules.
+set eco_hold_margin 2
+set rcx_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap tag $vt_tags { file join $platform gds asap7sc7p5t_28_${tag}_220121a.gds }]
