@@ -47,3 +47,13 @@ against = "mean"
 [[timing.port]]
 name = "egr_*"
 output_ns = [0.0, 0.6]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the base revision's slice registers are at most seven bits wide; ROUND_SEED of the final revision takes the whole word"
+
+[[allow]]
+what = "unread_input"
+names = ["xb_tag[24]", "xb_tag[25]", "xb_tag[26]", "xb_tag[27]", "xb_tag[28]", "xb_tag[29]", "xb_tag[30]", "xb_tag[31]", "xb_tag[32]"]
+reason = "bits 32 to 24 of the crossbar tag are reserved and driven low by the top (the interface specification, section Slice ports)"
