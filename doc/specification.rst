@@ -146,9 +146,13 @@ Top
 ~~~
 
 - Ingress, one for each link. A capture register at the pins, a buffer of six
-  entries with bypass, and the credit return on ``crd[i]``. Header decode
-  separates exponent beats from mantissa beats. Six entries cover the
-  four-cycle credit loop and two cycles of contention.
+  entries, and the credit return on ``crd[i]``. Header decode separates
+  exponent beats from mantissa beats. The oldest entry is copied into a head
+  register, which is loaded from the entries or the capture register and
+  never from the pins. Only the capture register and the kind check that
+  returns the credit of an invalid beat see the pins, so the slot lookup, the
+  claim read and the report count all start at a register. Six entries cover
+  the four-cycle credit loop and two cycles of contention.
 - Slot manager. A busy flag and a tag ``{p, b[10:8]}`` for each of the 256
   slots, 64 in each slice. The first mantissa beat of a block claims its slot,
   and claims for one block from several links in one cycle merge. At the claim
@@ -156,7 +160,9 @@ Top
   one-row buffer so that the rest of the row needs no read, and sends it with
   the beat. A beat whose slot is held by another tag waits at the head of its
   buffer and is counted in ``SLOT_WAIT``. A slice frees a slot with
-  ``rel_valid``.
+  ``rel_valid``. The slot of the beat that becomes head next is looked up in
+  the cycle before, and the result is brought up to date with the claims and
+  releases that the table has not yet taken.
 - Crossbar, 4x4. One output register for each slice drives a 290-bit bus
   (``xb_valid``, ``xb_data[255:0]``, ``xb_tag[32:0]``). Links that head for
   one slice in the same cycle take turns in round-robin order. The bus also
@@ -166,8 +172,15 @@ Top
   slice's ``row_done`` pulse.
 - Exponent unit. Two ``fakeram7_64x256`` tables, selected by the chunk parity.
   A table takes one exponent beat every two cycles, a read and then a write of
-  the lane-wise maximum. The first report of a row writes without a read. A
-  count of reports for each row returns the row when it reaches C.
+  the lane-wise maximum. Every update reads first, and the first report of a
+  row then writes its own exponents in place of the maximum. A count of
+  reports for each row is read in the write cycle and returns the row when it
+  reaches C.
+- Claim reads. A claim read is chosen a cycle ahead and issued from
+  registers, for a head on a free slot or for the mantissa beat behind a head
+  that is about to leave. A head whose row is read in the current cycle is
+  granted at once, and the crossbar takes its exponent from the read data in
+  the next cycle.
 - Ring node, on ``ring_clk``. It stores and forwards frames, consumes those
   addressed to it, and reaches the core's registers through the handshake. It
   writes slice registers over each slice's ``cfg`` port.
@@ -230,35 +243,36 @@ half 0 last the two normalizer reads swap and the count is the same.
      - ingress capture register
    * - 1
      - top
-     - beat past the buffer bypass and header decode, slot lookup done, table
-       read issued
+     - head register loaded from the capture register, with the slot state
+       of the beat and the claim read chosen for it
    * - 2
      - top
-     - crossbar mux with the exponent joined, crossbar output register
+     - grant, staged header and exponent, table read done
    * - 3
-     - slice
-     - slice input register
+     - top
+     - crossbar mux with the exponent joined, crossbar output register
    * - 4
      - slice
-     - report count updated, macro read address
+     - slice input register
    * - 5
      - slice
-     - read data, normalizer read of half 0 issued
+     - report count updated, block queued for the normalizer, macro read
+       address
    * - 6
      - slice
-     - sum register, normalizer read of half 1 issued (taken from forwarding)
+     - read data, normalizer read of half 0 issued
    * - 7
      - slice
-     - half 0 in the normalizer register
+     - sum register, normalizer read of half 1 issued (taken from forwarding)
    * - 8
      - slice
-     - half 1 in the normalizer register
+     - half 0 and its fit tests in the normalizer register
    * - 9
      - slice
-     - partial maxima of the two halves combined
+     - half 1 and its fit tests in the normalizer register
    * - 10
      - slice
-     - shift chosen
+     - fit tests of the two halves combined, shift chosen
    * - 11
      - slice
      - shift and round done, egress register loaded
@@ -362,13 +376,17 @@ timing repair, without fill or decap.
      - 9,775 / 103.84
      - 94.1 um
    * - outline
-     - core plus 1.08 um on every side, rounded
-     - 96.0 x 106.0 um
+     - 5,841 um² placed after clock tree and repair at 51%, aspect 1.10, on
+       the site, row and track grid, plus 1.08 um on every side
+     - 104.112 x 114.48 um
+   * - die area
+     - 104.112 x 114.48
+     - 11,918.7 um²
    * - utilization at that outline
-     - 4,985 / (93.84 x 103.84)
-     - 51.2%
+     - 5,841 / (101.952 x 112.32)
+     - 51.0%
    * - aspect ratio
-     - 106.0 / 96.0
+     - 114.48 / 104.112
      - 1.10:1
 
 The average of 0.15 um² a cell is an estimate. About 5,700 of the 22,000 cells

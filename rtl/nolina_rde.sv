@@ -147,7 +147,12 @@ module nolina_rde
   logic [LINKS-1:0]         head_valid;
   logic [LINKS-1:0]         head_mantissa;
   logic [LINKS-1:0][12:0]   head_header;
-  logic [LINKS-1:0][255:0]  head_data;
+  logic [LINKS-1:0]         next_valid;
+  logic [LINKS-1:0]         next_mantissa;
+  logic [LINKS-1:0][12:0]   next_header;
+  logic [LINKS-1:0]         advance;
+  logic [LINKS-1:0][255:0]  link_data;
+  logic [LINKS-1:0]         data_sent;
   logic [LINKS-1:0]         pop;
   logic [LINKS-1:0]         proto_error;
 
@@ -162,8 +167,13 @@ module nolina_rde
     .head_valid    (head_valid[0]),
     .head_mantissa (head_mantissa[0]),
     .head_header   (head_header[0]),
-    .head_data     (head_data[0]),
+    .next_valid    (next_valid[0]),
+    .next_mantissa (next_mantissa[0]),
+    .next_header   (next_header[0]),
+    .advance       (advance[0]),
     .pop           (pop[0]),
+    .data          (link_data[0]),
+    .data_sent     (data_sent[0]),
     .nonempty      (link_nonempty[0]),
     .proto_error   (proto_error[0])
   );
@@ -179,8 +189,13 @@ module nolina_rde
     .head_valid    (head_valid[1]),
     .head_mantissa (head_mantissa[1]),
     .head_header   (head_header[1]),
-    .head_data     (head_data[1]),
+    .next_valid    (next_valid[1]),
+    .next_mantissa (next_mantissa[1]),
+    .next_header   (next_header[1]),
+    .advance       (advance[1]),
     .pop           (pop[1]),
+    .data          (link_data[1]),
+    .data_sent     (data_sent[1]),
     .nonempty      (link_nonempty[1]),
     .proto_error   (proto_error[1])
   );
@@ -196,8 +211,13 @@ module nolina_rde
     .head_valid    (head_valid[2]),
     .head_mantissa (head_mantissa[2]),
     .head_header   (head_header[2]),
-    .head_data     (head_data[2]),
+    .next_valid    (next_valid[2]),
+    .next_mantissa (next_mantissa[2]),
+    .next_header   (next_header[2]),
+    .advance       (advance[2]),
     .pop           (pop[2]),
+    .data          (link_data[2]),
+    .data_sent     (data_sent[2]),
     .nonempty      (link_nonempty[2]),
     .proto_error   (proto_error[2])
   );
@@ -213,8 +233,13 @@ module nolina_rde
     .head_valid    (head_valid[3]),
     .head_mantissa (head_mantissa[3]),
     .head_header   (head_header[3]),
-    .head_data     (head_data[3]),
+    .next_valid    (next_valid[3]),
+    .next_mantissa (next_mantissa[3]),
+    .next_header   (next_header[3]),
+    .advance       (advance[3]),
     .pop           (pop[3]),
+    .data          (link_data[3]),
+    .data_sent     (data_sent[3]),
     .nonempty      (link_nonempty[3]),
     .proto_error   (proto_error[3])
   );
@@ -222,8 +247,10 @@ module nolina_rde
   // SLOTS
   logic [LINKS-1:0]         mantissa_head;
   logic [LINKS-1:0]         exponent_head;
-  logic [LINKS-1:0][7:0]    lookup_slot;
-  logic [LINKS-1:0][3:0]    lookup_tag;
+  logic [LINKS-1:0][7:0]    head_slot;
+  logic [LINKS-1:0][3:0]    head_tag;
+  logic [LINKS-1:0][7:0]    next_slot;
+  logic [LINKS-1:0][3:0]    next_tag;
   logic [LINKS-1:0]         slot_free;
   logic [LINKS-1:0]         slot_joined;
   logic [LINKS-1:0]         slot_wait;
@@ -231,12 +258,16 @@ module nolina_rde
   logic [LINKS-1:0]         link_granted;
   logic [SLICES-1:0][5:0]   rel_slot;
 
+  // The exponent unit reads the head's data only while the link's data port is not showing the
+  // beat sent in the last cycle.
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       mantissa_head[link] = head_valid[link] && head_mantissa[link];
-      exponent_head[link] = head_valid[link] && !head_mantissa[link];
-      lookup_slot[link] = {head_header[link][1:0], head_header[link][7:2]};
-      lookup_tag[link] = {head_header[link][HDR_PARITY], head_header[link][10:8]};
+      exponent_head[link] = head_valid[link] && !head_mantissa[link] && !data_sent[link];
+      head_slot[link] = {head_header[link][1:0], head_header[link][7:2]};
+      head_tag[link] = {head_header[link][HDR_PARITY], head_header[link][10:8]};
+      next_slot[link] = {next_header[link][1:0], next_header[link][7:2]};
+      next_tag[link] = {next_header[link][HDR_PARITY], next_header[link][10:8]};
     end
   end
 
@@ -244,10 +275,14 @@ module nolina_rde
 
   rde_slot_manager u_slots (
     .clk           (switch_clk),
+    .state_clk     (core_clk),
     .rst_n         (core_reset_n),
-    .lookup_valid  (mantissa_head),
-    .lookup_slot   (lookup_slot),
-    .lookup_tag    (lookup_tag),
+    .head_valid    (mantissa_head),
+    .head_slot     (head_slot),
+    .head_tag      (head_tag),
+    .next_slot     (next_slot),
+    .next_tag      (next_tag),
+    .advance       (advance),
     .slot_free     (slot_free),
     .slot_joined   (slot_joined),
     .slot_wait     (slot_wait),
@@ -271,6 +306,11 @@ module nolina_rde
   logic [1:0][5:0]          table_row;
   logic [1:0][255:0]        table_write_data;
   logic [1:0][255:0]        table_read;
+  logic [LINKS-1:0]         prefetch;
+
+  // The row of the following mantissa beat is read ahead while the head does not wait for a slot
+  // or for a read of its own.
+  assign prefetch = next_valid & next_mantissa & ~slot_wait & ~(slot_free & ~exponent_ready);
 
   rde_exp_unit u_exp (
     .clk              (exp_clk),
@@ -278,8 +318,11 @@ module nolina_rde
     .contrib          (contrib),
     .update_valid     (exponent_head),
     .mantissa_valid   (mantissa_head),
+    .claim_wanted     (slot_free),
+    .prefetch_valid   (prefetch),
     .head_header      (head_header),
-    .head_data        (head_data),
+    .next_header      (next_header),
+    .link_data        (link_data),
     .update_taken     (update_taken),
     .exponent_ready   (exponent_ready),
     .claim_hit        (claim_hit),
@@ -329,7 +372,7 @@ module nolina_rde
     .head_valid    (head_valid),
     .head_mantissa (head_mantissa),
     .head_header   (head_header),
-    .head_data     (head_data),
+    .link_data     (link_data),
     .link_ready    (link_ready),
     .link_claim    (slot_free),
     .claim_hit     (claim_hit),

@@ -8,7 +8,7 @@ module rde_crossbar
   input  logic [LINKS-1:0]                    head_valid,
   input  logic [LINKS-1:0]                    head_mantissa,
   input  logic [LINKS-1:0][12:0]              head_header,
-  input  logic [LINKS-1:0][255:0]             head_data,
+  input  logic [LINKS-1:0][255:0]             link_data,       // beat granted in the last cycle
   input  logic [LINKS-1:0]                    link_ready,      // slot joined, or claimed with its exponent
   input  logic [LINKS-1:0]                    link_claim,      // slot free
   input  logic [LINKS-1:0]                    claim_hit,       // else the exponent comes from the table read
@@ -90,10 +90,11 @@ module rde_crossbar
   end
 
   // STAGE
+  // The data of a granted beat stays in its ingress entry for the next cycle, so only its header
+  // and exponent are staged.
   logic [SLICES-1:0][SOURCES-1:0]  stage_grant;
   logic [SLICES-1:0]               stage_valid;   // copy of any stage grant, for the clock enables
   logic [LINKS-1:0][12:0]          stage_header;
-  logic [LINKS-1:0][255:0]         stage_data;
   logic [LINKS-1:0]                stage_claim;
   logic [LINKS-1:0]                stage_hit;
   logic [LINKS-1:0][7:0]           stage_exponent;
@@ -114,7 +115,6 @@ module rde_crossbar
     for (int link = 0; link < LINKS; link++) begin
       if (head_valid[link]) begin
         stage_header[link] <= head_header[link];
-        stage_data[link] <= head_data[link];
         stage_claim[link] <= link_claim[link];
         stage_hit[link] <= claim_hit[link];
         stage_exponent[link] <= hit_exponent[link];
@@ -153,7 +153,7 @@ module rde_crossbar
       bus_data[slice] = '0;
       bus_tag[slice] = '0;
       for (int link = 0; link < LINKS; link++) begin
-        bus_data[slice] = bus_data[slice] | (stage_data[link] & {256{stage_grant[slice][link]}});
+        bus_data[slice] = bus_data[slice] | (link_data[link] & {256{stage_grant[slice][link]}});
         bus_tag[slice] = bus_tag[slice] | (link_tag[link] & {TAG_WIDTH{stage_grant[slice][link]}});
       end
       for (int t = 0; t < 2; t++) begin

@@ -2,7 +2,7 @@
 module rde_ingress
   import rde_pkg::*;
 (
-  input  logic         clk,           // free-running, port registers
+  input  logic         clk,           // free-running, port registers and head
   input  logic         buffer_clk,    // gated, buffer
   input  logic         rst_n,
 
@@ -14,8 +14,14 @@ module rde_ingress
   output logic         head_valid,
   output logic         head_mantissa, // kind 10, else kind 01
   output logic [12:0]  head_header,   // block, half, parity
-  output logic [255:0] head_data,
+  output logic         next_valid,    // beat that becomes head next
+  output logic         next_mantissa,
+  output logic [12:0]  next_header,
+  output logic         advance,       // the head register takes the next beat
   input  logic         pop,
+
+  output logic [255:0] data,          // beat sent last cycle, else the head
+  output logic         data_sent,     // data holds the mantissa beat sent last cycle
 
   output logic         nonempty,
   output logic         proto_error
@@ -53,27 +59,22 @@ module rde_ingress
   end
 
   // BUFFER
-  logic [13:0]           entry_header [BUFFER_DEPTH];
-  logic [255:0]          entry_data [BUFFER_DEPTH];
-  logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] second_index;
-  logic [INDEX_BITS-1:0] write_index;
-  logic [FILL_BITS-1:0]  fill;
-  logic                  empty;
-  logic                  full;
-  logic                  accept;
-  logic                  push;
-  logic                  pop_entry;
+  logic [13:0]             entry_header [BUFFER_DEPTH];
+  logic [255:0]            entry_data [BUFFER_DEPTH];
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [INDEX_BITS-1:0]   second_index;
+  logic [BUFFER_DEPTH-1:0] second_select;  // one-hot, the entry behind the head
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [FILL_BITS-1:0]    fill;
+  logic                    empty;
+  logic                    full;
+  logic                    accept;
 
   assign empty = fill == '0;
   assign full = fill == FULL;
   assign accept = capture_valid && !full;
-  assign push = accept && !(empty && pop);
-  assign pop_entry = pop && !empty;
   assign second_index = (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
 
-  // The free entry is written on every accepted beat, and the write counts only when the beat was
-  // not bypassed.
   always_ff @(posedge buffer_clk) begin
     if (accept) begin
       entry_header[write_index] <= capture_header;
@@ -84,72 +85,92 @@ module rde_ingress
   always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       read_index <= '0;
+      second_select <= BUFFER_DEPTH'(2);
       write_index <= '0;
       fill <= '0;
     end else begin
-      if (push) begin
+      if (accept) begin
         write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
       end
-      if (pop_entry) begin
+      if (pop) begin
         read_index <= second_index;
+        second_select <= {second_select[BUFFER_DEPTH-2:0], second_select[BUFFER_DEPTH-1]};
       end
-      fill <= fill + FILL_BITS'(push) - FILL_BITS'(pop_entry);
+      fill <= fill + FILL_BITS'(accept) - FILL_BITS'(pop);
     end
   end
 
   // HEAD
-  // The head header is a register of its own, so the slot lookup starts at a flop. The queue reads entries,
-  // then the capture register, then the pins, and the next head is its first or second place.
-  logic [13:0]  head_register;
-  logic [13:0]  first_header;
-  logic [13:0]  second_header;
-  logic         first_valid;
-  logic         second_valid;
-  logic         head_valid_next;
-  logic [13:0]  head_next;
+  // The head is a copy of the oldest entry, kept in a register of its own so that the crossbar's
+  // decision starts at a flop. It is loaded only from the entries or the capture register, never
+  // from the pins, so every lookup for the beat that becomes head next starts at a register.
+  logic [13:0] head_register;
+  logic [13:0] second_header;
+  logic [13:0] following;
 
   always_comb begin
-    if (!empty) begin
-      first_header = entry_header[read_index];
-      first_valid = 1'b1;
-    end else if (capture_valid) begin
-      first_header = capture_header;
-      first_valid = 1'b1;
-    end else begin
-      first_header = {in_header[HDR_KIND_LSB + 1], in_header[12:0]};
-      first_valid = arriving;
+    second_header = '0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      second_header = second_header | (entry_header[entry] & {14{second_select[entry]}});
     end
 
     if (fill > FILL_BITS'(1)) begin
-      second_header = entry_header[second_index];
-      second_valid = 1'b1;
-    end else if ((fill == FILL_BITS'(1)) && accept) begin
-      second_header = capture_header;
-      second_valid = 1'b1;
+      following = second_header;
+      next_valid = 1'b1;
     end else begin
-      second_header = {in_header[HDR_KIND_LSB + 1], in_header[12:0]};
-      second_valid = arriving;
+      following = capture_header;
+      next_valid = accept && (!head_valid || (fill == FILL_BITS'(1)));
     end
-
-    head_next = pop ? second_header : first_header;
-    head_valid_next = pop ? second_valid : first_valid;
   end
+
+  assign advance = pop || !head_valid;
+  assign next_mantissa = following[13];
+  assign next_header = following[12:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-    end else begin
-      head_valid <= head_valid_next;
+    end else if (advance) begin
+      head_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_register <= head_next;
+    if (advance) begin
+      head_register <= following;
+    end
   end
 
   assign head_mantissa = head_register[13];
   assign head_header = head_register[12:0];
-  assign head_data = empty ? capture_data : entry_data[read_index];
+
+  // DATA
+  // A sent mantissa beat is read by the crossbar from its entry in the cycle after the pop.
+  // Otherwise the port shows the head, which the exponent unit reads. The entry is selected
+  // one-hot, so that no index decode sits in the path to the crossbar's output register.
+  logic [INDEX_BITS-1:0]   data_index;
+  logic [BUFFER_DEPTH-1:0] data_select;
+
+  assign data_index = (pop && !head_mantissa) ? second_index : read_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_select <= BUFFER_DEPTH'(1);
+      data_sent <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        data_select[entry] <= data_index == INDEX_BITS'(entry);
+      end
+      data_sent <= pop && head_mantissa;
+    end
+  end
+
+  always_comb begin
+    data = '0;
+    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+      data = data | (entry_data[entry] & {256{data_select[entry]}});
+    end
+  end
 
   // CREDITS
   logic [FILL_BITS-1:0] owed;
