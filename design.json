@@ -64,6 +64,9 @@
       "tb/nolina_rde_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -76,7 +79,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets_min",
-      "+test=errors"
+      "+test=errors",
+      "+test=resets_min +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

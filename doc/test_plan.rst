@@ -1,0 +1,130 @@
+Nolina-RDE test plan
+====================
+
+The top-level testbench drives ``nolina_rde`` at its ports only. Four sender
+models keep the credit rule of the specification, a ring host sends request
+frames, and a scoreboard compares every egress beat with the reference model
+in ``model/``. The model is fed with the beats that the engine accepts, so it
+follows C, extra beats and resets as the engine must.
+
+Every run checks the following in every cycle, besides its own cases:
+
+- Each row of maxima and each result leaves exactly once, on link ``b[1:0]``
+  (rows on ``r[1:0]``), with the exact header and data of the model, and the
+  beats of one result or row in consecutive cycles.
+- No result or row leaves before its last beat was sampled at an ingress pin.
+- Items whose beats all came on one link leave their slice in that link's
+  order (rows compared within one parity).
+- Egress holds its last beat while valid is low, reserved header bits are
+  zero, and ``ring_out_data`` is zero while ``ring_out_valid`` is low.
+- The sender counts credits exactly: a credit that is not owed, a missing
+  credit of the six after a reset, or a credit before the fifth edge after
+  the release fails the run, and ``crd`` and egress valid stay low from the
+  sixth edge after ``core_rst_n`` falls until the credits return.
+- Every ring response comes within 40 cycles, echoes its request, and carries
+  zero data for a write or for status ``01`` or ``10``.
+- At the end every credit is back, nothing is pending, ``STATUS`` reads zero,
+  and ``CONTRIB``, ``PROTO_ERRORS`` and each slice's ``BLOCKS_DONE``,
+  ``OVERFLOWS`` and ``EXTRA_BEATS`` read exactly what the model counted.
+
+Ingress data and headers carry noise in cycles with valid low, and ring input
+data does too. Data come from a hash of the seed, the contributor, the block
+and the lane, with a drawn amplitude for each block, so shifts from 0 to 6 and
+overflows occur.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - what it covers
+     - rule or review case
+   * - ``workload``
+     - C = 8, two contributors on each link, one whole chunk: pass 1, then
+       pass 2 with the four links on four different slices in every cycle.
+       Prints ``elements_per_cycle`` over the steady window (200 cycles in
+       from the first and last pass-2 beat), the window's times, and the times
+       of an idle stretch of 3,000 ns.
+     - throughput goal, credit turnaround of one cycle, DR-4
+   * - ``latency``
+     - Single blocks at C = 1 and C = 2, spaced so that nothing contends,
+       halves in both orders and on one or two links, the last beat on each
+       link in turn. Prints the worst ``latency_cycles``. Every credit must
+       come back at exactly k + 3.
+     - latency of at most 13, credit loop, DR-1
+   * - ``c1``
+     - C = 1 over all four links at full rate: halves back to back on one
+       link, in reverse order, and both halves of a block in the same cycle on
+       two links. Rows of the next chunk enter mid-stream, those of slice 0 as
+       rows 0, 4, 8 and on in quick succession. Three chunks, then C = 2 with
+       rows of the next chunk among the blocks.
+     - DR-1, DR-5, R2-2, the window rule
+   * - ``c64``
+     - C = 64 at full scale on four rows, two of them with exponents from 246
+       to 255, then a short chunk at C = 64 in drawn order.
+     - DR-7, clamp and overflow bit, ``OVERFLOWS``
+   * - ``dr_rows``
+     - C = 4, pass 1 interleaved with pass-2 claims of rows four steps back on
+       the same table. The contributor on link 3 reports two rows late, so its
+       report completes each row. Halves back to back. Two chunks.
+     - DR-3, DR-1 at C = 4, row order
+   * - ``dr_norm``
+     - Directed lane sums from ``tests/cases/normalizer_edges.hex`` at C = 3
+       and C = 64: every shift from 0 to 6 at its boundary, ties at every
+       shift, 65,535 with -65,536, exponents 249 to 255 on both sides of the
+       clamp. Then C = 8 at full scale with exponents up to 255.
+     - DR-6, DR-7, result arithmetic
+   * - ``dr_window``
+     - A fast contributor held only by the window rule across a chunk
+       boundary while the other sends slowly. Then a beat of block n + 256
+       sent before the result of n: it waits, ``STATUS`` shows its link
+       holding beats, and ``SLOT_WAIT`` matches the measured wait within 8
+       cycles, then within 20 for two links waiting together.
+     - DR-2, ``SLOT_WAIT``, order within a link
+   * - ``core_reset``
+     - Core reset in mid-traffic with beats in flight, and again with the
+       sender holding credits and the links idle. After each, a row on every
+       link with the first credit, all registers at their reset values and
+       the next reduction complete. Requests during a core reset are answered
+       ``01`` and frames are still forwarded. A core reset started in every
+       ring cycle of a write and of a read of ``CONTRIB``.
+     - core reset rules, R2-1, status ``01``
+   * - ``ring_reset``
+     - Ring reset in mid-traffic: the links go on and registers keep their
+       values. A frame at the fourth edge after the release is received. Runs
+       across the release whose last three words form a write are ignored.
+       A frame cut by the start of a reset is lost. A ring reset started in
+       every ring cycle of a write and of a read: the write lands whole or not
+       at all.
+     - ring reset rules, R2-5
+   * - ``resets_min``
+     - Six rounds of drawn C and drawn moments, 80 ns resets (core, ring, both
+       with a drawn offset) from a drawn traffic state, each followed by the
+       first access after the reset. Then both resets in every ring cycle of
+       a register access.
+     - minimum reset length, R2-1
+   * - ``errors``
+     - Invalid kinds (dropped, counted, credit back), reserved header bits
+       ignored, a waiting head that fills the buffer and two beats without
+       credit (dropped, counted, no credit back), extra beats counted per
+       slice, counters cleared by writes, ``ROUND_MODE`` and ``ROUND_SEED``
+       reading zero, a write to ``STATUS`` ignored, ``CONTRIB`` of the top and
+       of one slice, status ``10``, ring runs of 1, 2, 4 and 5 words and kind
+       ``11`` discarded, requests forwarded with the hop count lowered and
+       responses forwarded unchanged.
+     - protocol errors, registers, ring frames
+
+Each run has a watchdog and ends with ``BENCH PASS`` only when every check
+passed. ``+verbose`` prints every beat, credit and egress beat.
+
+Not checked
+-----------
+
+- Counter saturation, which would take 2^32 events.
+- The alternation of rows and results on one egress link, and the order of
+  results whose beats came on several links, since the specification leaves
+  the order of contending links free.
+- Scan shifting, which has its own check.
