@@ -128,3 +128,34 @@ Not checked
   results whose beats came on several links, since the specification leaves
   the order of contending links free.
 - Scan shifting, which has its own check.
+
+The twelfth run repeats ``resets_min`` with seed 2, so that the resets fall
+on other moments of other traffic.
+
+Final revision
+--------------
+
+These runs belong to the stochastic-rounding revision, which is not built
+yet. They are listed here so that its testbench starts from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks
+     - rule
+   * - shift choice with offsets
+     - C = 8, lanes 0 and 1 both sum to 131,069, the other lanes smaller. In
+       stochastic mode the shift must be 3, since at s = 2 a lane with offset
+       3 gives (131,069 + 3) / 4 = 32,768. Repeated with the most negative lane
+       one result LSB from the lower limit and offset 0.
+     - row R2-3
+   * - offsets per lane
+     - Two lanes of equal sum with different offsets, so that a choice made on
+       the largest lane's own offset would pass and the rule's would not be
+       needed.
+     - row R2-3
+   * - mode off
+     - ``ROUND_MODE`` zero gives exactly the nearest-even results of the base
+       revision for every run above.
+     - base behaviour kept
