@@ -98,3 +98,36 @@ this table.
      - 5,841
      - 2026-12-23
      - 5dde719 with the route stages
+   * - `top-p0 <top-placement.rst>`_
+     - top, provisional slice view
+     - detailed placement
+     - -224.6
+     - -35,900
+     - not run
+     - not run
+     - not run
+     - 10,509 cells, 71,343 instances
+     - 2026-12-22
+     - 26f3afe
+   * - `top-p1 <top-placement.rst>`_
+     - top, provisional slice view
+     - detailed placement
+     - -235.3
+     - -4,905
+     - not run
+     - not run
+     - not run
+     - 62,807 instances
+     - 2026-12-23
+     - 26f3afe with the first restructure
+   * - `top-p2 <top-placement.rst>`_
+     - top, provisional slice view
+     - detailed placement
+     - -21.7
+     - -21.7
+     - not run
+     - not run
+     - not run
+     - 63,783 instances
+     - 2026-12-23
+     - ef8eb5d

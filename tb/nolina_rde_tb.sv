@@ -761,17 +761,34 @@ module nolina_rde_tb;
     end
   endtask
 
-  // Resets change between edges of both clocks.
+  // Resets change between edges of both clocks. A reset that changes on an edge races the first
+  // stage of its synchronizers, and the edge it is seen at then depends on the simulator's order.
+  task automatic clear_of_edges();
+    real core_phase;
+    real ring_phase;
+    forever begin
+      core_phase = $realtime - 0.01 - (core_period / 2.0) * $floor(($realtime - 0.01) / (core_period / 2.0));
+      ring_phase = $realtime - 0.01 - ring_offset - 5.0 * $floor(($realtime - 0.01 - ring_offset) / 5.0);
+      if (core_phase > 0.1 && core_phase < core_period / 2.0 - 0.1 && ring_phase > 0.1 && ring_phase < 4.9)
+        break;
+      #0.1;
+    end
+  endtask
+
   task automatic core_reset_pulse(real length_ns);
+    clear_of_edges();
     core_rst_n = 1'b0;
     #(length_ns);
+    clear_of_edges();
     core_rst_n = 1'b1;
     #0.01;
   endtask
 
   task automatic ring_reset_pulse(real length_ns);
+    clear_of_edges();
     ring_rst_n = 1'b0;
     #(length_ns);
+    clear_of_edges();
     ring_rst_n = 1'b1;
     #0.01;
   endtask
@@ -779,6 +796,7 @@ module nolina_rde_tb;
   task automatic between_edges();
     @(negedge core_clk);
     #(core_period / 10.0);
+    clear_of_edges();
   endtask
 
   // SEQUENCING HELPERS
@@ -1819,6 +1837,7 @@ module nolina_rde_tb;
     between_edges();
     core_rst_n = 1'b1;
     #3.0;
+    clear_of_edges();
     ring_rst_n = 1'b1;
     #0.01;
     settle_after_core_reset();
