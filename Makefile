@@ -151,12 +151,23 @@ signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
 
 # TOP LEVEL
 # The top's own stages and checks come from its rules, which add themselves to these lists.
-CI_TARGETS := ci-slice eqcheck-slice early-slice
+CI_TARGETS := ci-function ci-slice check-floorplan-slice eqcheck-slice early-slice
+
+# The function checks of the sign-off command on the RTL alone: the lock, design.json, every
+# bench run, coverage and the mutants.
+ci-function:
+	signoff run signoff/nolina_rde.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+check-floorplan-slice: $(SLICE)/3_4_detail_place.odb
+	export CHECK_SETUP=$(SLICE_SETUP) CHECK_DESIGN=$<; \
+	  $(LAYOUT) $(LAYOUT_LOG) $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log; exit 1; }
+	@grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
 -include tools/checks.mk
 
-.PHONY: ci signoff design-json-slice clean-slice
+.PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
 # The own checks read the sign-off command's outputs, so they run after it.
 signoff: $(SIGNOFF_TARGETS)
