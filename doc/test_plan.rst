@@ -69,14 +69,22 @@ Runs
    * - ``dr_rows``
      - C = 4, pass 1 interleaved with pass-2 claims of rows four steps back on
        the same table. The contributor on link 3 reports two rows late, so its
-       report completes each row. Halves back to back. Two chunks.
-     - DR-3, DR-1 at C = 4, row order
+       report completes each row. Halves back to back. Two chunks. Then, at
+       C = 2, pairs of beats that read two rows of one slice differing in a
+       single bit, for each of the seven row bits, at distances of one, two
+       and three cycles, in both orders, on every slice.
+     - DR-3, DR-1 at C = 4, row order, the forwarding of sums
    * - ``dr_norm``
      - Directed lane sums from ``tests/cases/normalizer_edges.hex`` at C = 3
        and C = 64: every shift from 0 to 6 at its boundary, ties at every
        shift, 65,535 with -65,536, exponents 249 to 255 on both sides of the
-       clamp. Then C = 8 at full scale with exponents up to 255.
-     - DR-6, DR-7, result arithmetic
+       clamp. Then C = 8 at full scale with exponents up to 255. Then, for
+       each shift s from 1 to 6 at C = 2^s + 1, the least C whose sums reach
+       the edges of its fit window: one lane just above or just below the
+       window, on each of the 16 fit lanes of each slice in turn, and blocks
+       with every lane at the negative tie, just inside the window or at
+       ties of the rounding.
+     - DR-6, DR-7, result arithmetic, the fit test of every lane
    * - ``dr_window``
      - A fast contributor held only by the window rule across a chunk
        boundary while the other sends slowly. Then a beat of block n + 256
@@ -107,14 +115,15 @@ Runs
        a register access.
      - minimum reset length, R2-1
    * - ``errors``
-     - Invalid kinds (dropped, counted, credit back), reserved header bits
-       ignored, a waiting head that fills the buffer and two beats without
-       credit (dropped, counted, no credit back), extra beats counted per
+     - Invalid kinds on every link (dropped, counted, credit back), reserved
+       header bits ignored, a waiting head that fills the buffer and two beats
+       without credit (dropped, counted, no credit back), extra beats counted per
        slice, counters cleared by writes, ``ROUND_MODE`` and ``ROUND_SEED``
        reading zero, a write to ``STATUS`` ignored, ``CONTRIB`` of the top and
        of one slice, status ``10``, ring runs of 1, 2, 4 and 5 words and kind
        ``11`` discarded, requests forwarded with the hop count lowered and
-       responses forwarded unchanged.
+       responses forwarded unchanged, with every header and data bit forwarded
+       once as one and again as zero.
      - protocol errors, registers, ring frames
 
 Each run has a watchdog and ends with ``BENCH PASS`` only when every check

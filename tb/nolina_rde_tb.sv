@@ -144,8 +144,15 @@ module nolina_rde_tb;
   int halves = 2;
   int rows_per_chunk = 64;
   int chunk_count = 2;
+  int row_bits = 7;
+  int pair_variants = 6;
+  int widest_fit_shift = 6;
+  int request_fields = 11;           // target and address bits of a request header
+  int response_fields = 14;
 
   int directed_chunk = -1;
+  int fit_chunk = -1;
+  int fit_shift = 1;
   int directed_vector [2048];
   int vector_count = 0;
   int vector_contrib [64];
@@ -211,12 +218,46 @@ module nolina_rde_tb;
     return (contributor == pair) ? first + offset : second - offset;
   endfunction
 
+  // Lane sums at the edges of the fit window of one shift. Blocks 0 to 127 put one lane just above
+  // or just below the window, on each fit lane of each slice in turn, and keep the others inside.
+  // Only one lane may be outside, since a second would hide a fit test that passes it wrongly.
+  function automatic int fit_lane_sum(int block, int lane);
+    int limit;
+    int tie;
+    int kind;
+    int edge_lane;
+    int unsigned draw;
+    limit = 1 << (fit_shift + 15);
+    tie = 1 << (fit_shift - 1);
+    kind = block >> 6;
+    edge_lane = ((block >> 2) & 15) + 16 * (((block >> 2) ^ kind) & 1);
+    draw = hash(12, block, lane, fit_shift);
+    if (kind == 0 && lane == edge_lane)
+      return limit - tie + int'(draw % tie);
+    if (kind == 1 && lane == edge_lane)
+      return -limit - tie - 1 - int'(draw % tie);
+    if (kind < 2)
+      return int'(draw % (2 * limit - tie)) - limit;
+
+    // every lane at one kind of edge
+    case ((block >> 2) & 7)
+      0, 1: return -limit - tie + int'(draw % tie);
+      2: return limit - tie - 1 - int'(draw % 64);
+      3: return -limit + int'(draw % tie);
+      4: return lane == 0 ? -limit - tie
+                          : (2 * int'(draw % (limit / tie / 2 - 1)) + 1) * tie * (lane[0] ? -1 : 1);
+      default: return lane == 0 ? -limit - tie : int'(draw % (2 * limit - tie)) - limit;
+    endcase
+  endfunction
+
   function automatic int mantissa_of(int contributor, int chunk, int block, int lane);
     int amplitude;
     int unsigned value;
     if (chunk == directed_chunk && directed_vector[block] >= 0)
       return split_sum(vector_sum[directed_vector[block]][lane], model.contrib, contributor,
                        hash(9, chunk, block, lane));
+    if (chunk == fit_chunk)
+      return split_sum(fit_lane_sum(block, lane), model.contrib, contributor, hash(9, chunk, block, lane));
     amplitude = amp_low + hash(2, chunk, block, 0) % (amp_high - amp_low + 1);
     value = hash(3, contributor, chunk * 2048 + block, lane);
     if (amplitude >= 16) begin
@@ -1165,7 +1206,57 @@ module nolina_rde_tb;
           end
       drain(40000);
     end
+
+    // forwarding between rows one bit apart, at C = 2
+    set_contrib(2);
+    begin_chunk(chunk_count);
+    queue_rows(chunk_count, 0, 55);
+    wait_rows(4000);
+    for (int row_bit = 0; row_bit < row_bits; row_bit++) begin
+      window_base = 2048 * chunk_count + 256 * row_bit;
+      for (int variant = 0; variant < pair_variants; variant++)
+        for (int slice = 0; slice < slice_count; slice++)
+          queue_forward_pair(chunk_count, slice, row_bit, variant);
+      drain(4000);
+    end
     check_registers(1'b0);
+  endtask
+
+  // Rows are {slot, half} with the slot from block bits 7 to 2, so rows that differ in bit k
+  // above 0 belong to blocks 2^(k+1) apart, which share a window only within the group of blocks
+  // 256k to 256k + 255. Variants give the distance and which row goes first.
+  task automatic queue_forward_pair(int chunk, int slice, int row_bit, int variant);
+    int distance;
+    int slot;
+    int block [2];
+    int half [2];
+    int first;
+    distance = 1 + variant / 2;
+    first = variant & 1;
+    if (row_bit == 0) begin
+      block[0] = 4 * variant + slice;
+      block[1] = block[0];
+      half[0] = 0;
+      half[1] = 1;
+    end else begin
+      slot = ((variant >> (row_bit - 1)) << row_bit) | (variant & ((1 << (row_bit - 1)) - 1));
+      block[0] = 256 * row_bit + 4 * slot + slice;
+      block[1] = block[0] + (4 << (row_bit - 1));
+      half[0] = slice & 1;
+      half[1] = slice & 1;
+    end
+
+    // first beats of both rows, then the pair, then the other halves
+    for (int i = 0; i < halves; i++) begin
+      push(slice, mantissa_beat(0, chunk, block[i], half[i]));
+      if (row_bit != 0)
+        push(slice, mantissa_beat(0, chunk, block[i], !half[i]));
+    end
+    push(slice, mantissa_beat(1, chunk, block[first], half[first]), 5);
+    push(slice, mantissa_beat(1, chunk, block[!first], half[!first]), distance);
+    if (row_bit != 0)
+      for (int i = 0; i < halves; i++)
+        push(slice, mantissa_beat(1, chunk, block[i], !half[i]), 5);
   endtask
 
   // RUN: DR NORM
@@ -1202,6 +1293,20 @@ module nolina_rde_tb;
     wait_rows(2000);
     queue_blocks_staggered(2, 0, 31);
     drain(20000);
+
+    // fit window edges of shifts 1 to 6, each at the least C whose sums reach them
+    exp_high = 200;
+    for (int shift = 1; shift <= widest_fit_shift; shift++) begin
+      set_contrib((1 << shift) + 1);
+      window_base = 2048 * (2 + shift);
+      begin_chunk(2 + shift);
+      fit_chunk = 2 + shift;
+      fit_shift = shift;
+      queue_rows(fit_chunk, 0, 4);
+      queue_blocks(fit_chunk, 0, 159);
+      drain(20000);
+    end
+    fit_chunk = -1;
     check_registers(1'b1);
   endtask
 
@@ -1451,6 +1556,23 @@ module nolina_rde_tb;
     host.expect_silence(10, "after a forwarded frame");
   endtask
 
+  // Sends one whole frame and checks each word that the node forwards.
+  task automatic forward_frame(logic [15:0] header, logic [15:0] low, logic [15:0] high,
+                               logic [15:0] forwarded_header);
+    bit got;
+    logic [47:0] frame;
+    longint first_edge;
+    logic [15:0] words [$];
+    words.push_back(header);
+    words.push_back(low);
+    words.push_back(high);
+    host.send_run(words);
+    host.next_frame(40, got, frame, first_edge);
+    if (!got || frame !== {high, low, forwarded_header})
+      fail($sformatf("frame %h %h %h was forwarded as %h", high, low, header, frame));
+    host.expect_silence(4, "after a forwarded frame");
+  endtask
+
   // RUN: CORE RESET
   task automatic run_core_reset();
     bit got;
@@ -1649,6 +1771,8 @@ module nolina_rde_tb;
     logic [47:0] frame;
     logic [15:0] words [$];
     logic [15:0] response_word;
+    logic [15:0] field;
+    int hop;
 
     set_contrib(2);
     amp_low = 8;
@@ -1656,12 +1780,14 @@ module nolina_rde_tb;
     queue_rows(0, 0, 9);
     wait_rows(2000);
 
-    // invalid kinds are dropped and counted, and their credits come back
-    beat = mantissa_beat(0, 0, 3, 0);
-    beat.header[HDR_KIND_LSB +: 2] = 2'b00;
-    push(2, beat);
-    beat.header[HDR_KIND_LSB +: 2] = 2'b11;
-    push(2, beat);
+    // invalid kinds on every link are dropped and counted, and their credits come back
+    for (int link = 0; link < link_count; link++) begin
+      beat = mantissa_beat(0, 0, 3, 0);
+      beat.header[HDR_KIND_LSB +: 2] = 2'b00;
+      push(link, beat);
+      beat.header[HDR_KIND_LSB +: 2] = 2'b11;
+      push(link, beat);
+    end
     // reserved header bits are ignored
     beat = mantissa_beat(0, 0, 3, 0);
     beat.header[31:15] = 17'h1_5A5A;
@@ -1670,7 +1796,7 @@ module nolina_rde_tb;
     push(3, mantissa_beat(1, 0, 3, 0));
     push(3, mantissa_beat(1, 0, 3, 1));
     drain(2000);
-    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 2, "PROTO_ERRORS after invalid kinds");
+    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 2 * link_count, "PROTO_ERRORS after invalid kinds");
 
     // a waiting head fills the buffer, and beats without credit are dropped
     link_hold[1] = 1'b1;
@@ -1687,7 +1813,7 @@ module nolina_rde_tb;
     core_wait(60);
     if (credits[0] != 0 || link_queue[0].size() != 0)
       fail($sformatf("buffer fill: %0d credits, %0d beats left", credits[0], link_queue[0].size()));
-    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 4, "PROTO_ERRORS after beats without credit");
+    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 2 * link_count + 2, "PROTO_ERRORS after beats without credit");
     check_status(4'b0001);
     host.write(TARGET_TOP, REG_PROTO_ERRORS, 32'hFFFF_FFFF);
     proto_expected = 0;
@@ -1795,6 +1921,19 @@ module nolina_rde_tb;
     if (!got || frame !== {16'h5678, 16'h1234, response_word})
       fail($sformatf("a response frame was not forwarded unchanged: %h", frame));
     host.expect_silence(10, "after a forwarded response");
+
+    // every bit of forwarded requests and responses, as one and as zero
+    for (int i = 0; i < 2 * request_fields; i++) begin
+      field = (i < request_fields) ? 16'(1 << i) : ~16'(1 << (i - request_fields));
+      hop = 1 + i % 7;
+      forward_frame(host.request_word(i[0], hop, field[10:8], field[7:0]), 16'(1 << (i % 16)),
+                    ~16'(1 << (i % 16)), host.request_word(i[0], hop - 1, field[10:8], field[7:0]));
+    end
+    for (int i = 0; i < 2 * response_fields; i++) begin
+      field = (i < response_fields) ? 16'(1 << i) : ~16'(1 << (i - response_fields));
+      response_word = {RING_RESPONSE, field[13:0]};
+      forward_frame(response_word, ~16'(1 << (i % 16)), 16'(1 << (i % 16)), response_word);
+    end
     host.expect_read(TARGET_TOP, REG_CONTRIB, 2, "CONTRIB after forwarded frames");
     check_registers(1'b0);
   endtask
@@ -1822,7 +1961,7 @@ module nolina_rde_tb;
       "c1":         watchdog_ns = 80000;
       "c64":        watchdog_ns = 60000;
       "dr_rows":    watchdog_ns = 80000;
-      "dr_norm":    watchdog_ns = 40000;
+      "dr_norm":    watchdog_ns = 100000;
       "dr_window":  watchdog_ns = 60000;
       "core_reset": watchdog_ns = 300000;
       "ring_reset": watchdog_ns = 300000;
