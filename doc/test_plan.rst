@@ -141,6 +141,47 @@ Not checked
 The twelfth run repeats ``resets_min`` with seed 2, so that the resets fall
 on other moments of other traffic.
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic. On its default draw the testbench catches 26 and 17 of them, and on
+seed 2 it catches 27 and 20 (the sign-off runs ``ci-function`` and a run with
+``--seed 2``). The equivalence proofs of the survivors did not finish in
+either run, so none is proved harmless. By reading the RTL we find that none
+of them can change a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no port sees it
+   * - ``u_acc.s2_add_row[5]`` stuck at 0 while ``s1_add`` is low
+     - the register is loaded afresh in every cycle whose value is used
+   * - ``!result_last`` inverted in the egress ``result_next``
+     - its only user already waits for ``result_valid``, and both forms then
+       reduce to the same term
+   * - reset of the last stage of the acknowledge synchronizer
+     - a stale one lasts one ring cycle, and the link reads it only after a
+       whole frame
+   * - ``heading`` inverted in the crossbar
+     - it opens a slice's clock gate early, which costs power only
+   * - ``stage_exponent`` enable stuck at 1
+     - the register is read only with a grant, which implies the enable
+   * - ``accept`` inverted for the held request target
+     - the target is loaded long before the next access reads it
+   * - the switch's ``busy`` stuck at 1
+     - it keeps a clock gate open, which costs power only
+   * - ``cross_req`` dropped after one ring cycle (seed 2)
+     - with a 1 ns core clock the access ends within the ring cycle
+   * - a bit of the ``OVERFLOWS`` saturation compare (seed 2)
+     - it needs about 2^32 events
+   * - reset of the last stage of the request synchronizer (seed 2)
+     - the next normal write overrides it while the core is out of reset
+
+Two of these (``heading`` and ``busy``) show that the testbench does not see
+a clock gate that stays open. The idle power check is what would catch them.
+
 Final revision
 --------------
 
