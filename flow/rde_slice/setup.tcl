@@ -53,9 +53,12 @@ set synth_late_derate 1.10
 
 # FLOORPLAN
 # The outline holds 51% after clock tree synthesis and repair (standard cells, taps and the six
-# register files over the core area); the derivation is in the level's README.
-set die_width 106.0
-set die_height 116.64
+# register files over the core area); the derivation is in the level's README. Both sides are
+# whole multiples of the site and M5 pitches, so a mirrored slice keeps its pins on the top's
+# tracks, and the height is a whole number of rows.
+set die_width 104.112
+set die_height 114.48
+set utilization_bound {50 52}
 set core_margin 1.08
 set macro_master fakeregfile_128x64
 set macro_pin_layer M4
