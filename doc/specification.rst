@@ -435,52 +435,53 @@ every slice keeps its input and clock pins on its south edge.
      - arithmetic
      - value
    * - width
-     - 6 + 96 + 12 + 96 + 6 (west margin, slice, channel, slice, east margin)
-     - 216 um
+     - 6 + 104.112 + 12 + 104.112 + 6 (west margin, slice, channel, slice,
+       east margin)
+     - 232.224 um
    * - height
-     - 54 + 106 + 12 + 106 + 6 (strip, slice, channel, slice, north margin)
-     - 284 um
+     - 100 + 114.48 + 12 + 114.48 + 6 (strip, slice, channel, slice, north
+       margin)
+     - 346.96 um
    * - aspect ratio
-     - 284 / 216
-     - 1.31:1, limit 1.5:1
+     - 346.96 / 232.224
+     - 1.494:1, limit 1.5:1
    * - area
-     - 216 x 284
-     - 61,344 um²
+     - 232.224 x 346.96
+     - 80,572 um²
    * - slices
-     - 4 x 96 x 106
-     - 40,704 um² (66%)
+     - 4 x 104.112 x 114.48
+     - 47,675 um² (59%)
    * - south strip
-     - 216 x 54
-     - 11,664 um² (19%)
+     - 232.224 x 100
+     - 23,222 um² (29%)
    * - channels and margins
      - the rest
-     - 8,976 um² (15%)
+     - 9,675 um² (12%)
 
 The channels are 12 um wide, the specification's limit. The east margin
-matches the west one, so the central channel (x = 102 to 114 um) is centred
-on the outline and the branches of the clock tree are equal. The west margin
+matches the west one, so the central channel (x = 110.16 to 122.04 um, the
+slices stepped onto the M5 tracks) is centred on the outline and the branches of the clock tree are equal. The west margin
 carries the clock from its pin to the tree, and the north margin carries the
 egress wires to their pins. A margin of 1.08 um between core and outline runs
 all round, as in the slice.
 
-The strip's height comes from the tables and the top's logic.
+The strip's height comes from the top's logic, which turned out far larger
+than the first estimate.
 
 - Each table needs 46.8 um, plus a 2.0 um halo below the south slices and the
   1.08 um margin at the south edge, 49.9 um in all. The table stands at the
-  top of the strip, and the 4 um left below it carries the wires from the
-  outer links' pins to their capture registers.
-- The top's registers come to about 11,500 bits (estimate): capture
-  4 x 289 = 1,156, ingress buffers 4 x 6 x 271 = 6,504, crossbar output
-  4 x 290 = 1,160, slot state 256 x 5 = 1,280, row buffers 2 x 256 = 512, row
-  counts 2 x 64 x 7 = 896. At 0.36 um² each, plus about 5,500 other cells at
-  0.075 um², the logic needs about 4,550 um².
-- At 54 um the strip's rows outside the tables, their halos and the south
-  margin hold 11,664 - 2 x 35.25 x 48.8 - 216 x 1.08 = 7,990 um², which the
-  logic fills to about 57%. The channels take the repeaters of the buses.
-
-So many registers make up a large share of a 17,000-cell block, and the top's
-placed count may exceed the estimate. The top's first placement run will
-give the figure and the strip's density.
+  top of the strip.
+- The top synthesizes to 47,023 cells, 13,295 of them registers, against an
+  estimate of 17,000 cells and 11,500 registers. After the clock tree the
+  standard cells take 10,600 um² (run top-r3), against the 4,550 um² first
+  planned.
+- At 100 um the strip's rows outside the tables, their halos and the south
+  margin hold 23,222 - 2 x 35.25 x 48.8 - 232.224 x 1.08 = 19,532 um², which
+  the logic fills to about 54%. A soft placement blockage keeps the logic out
+  of the channels and margins, which take only buffers.
+- At 54 um, as first planned, two fifths of the cells spread into the
+  channels and margins, and global routing overflowed on a third of the die
+  (run top-r2).
 
 The strip holds the top's logic in the order of the data flow.
 
@@ -597,11 +598,11 @@ Clock tree
 
 ``core_clk`` enters on the west edge at the mouth of the horizontal channel,
 runs east to the central channel and then south to the centre of an H-tree at
-(108, 113) um. That point lies midway between the clock pins of the south
-slices (y = 54 um) and of the north slices (y = 172 um), so each of the four
-branches is 113 um long. A south branch runs 59 um down the central channel
-and 54 um along the strip's north edge. A north branch runs 53 um up the
-central channel, 54 um along the horizontal channel and 6 um to the pin.
+(116.1, 163.2) um. That point lies midway between the clock pins of the south
+slices (y = 99.9 um) and of the north slices (y = 226.5 um), so each of the
+four branches is about 121 um long. A south branch runs 63 um down the central
+channel and 58 um along the strip's north edge. A north branch runs 57 um up
+the central channel, 58 um along the horizontal channel and 6 um to the pin.
 
 - A root gate sits at each tap, next to the slice's clock pin. A fifth branch
   runs down the central channel into the strip, where each unit of the top has
@@ -611,7 +612,10 @@ central channel, 54 um along the horizontal channel and 6 um to the pin.
   root gates, and the gate's delay is balanced with the rest of the branch.
 - The delay to each slice pin is set from that slice's insertion delay, so
   that every core register across the hierarchy lies within the 100 ps skew
-  limit. The slice's first clock tree run will give its insertion delay.
+  limit. The slice's timing view gives 177 ps at SS and 108 ps at FF, the
+  middle of its clock tree paths at 20 ps of slew (run slice-r4). Delay
+  buffers ahead of the slices' leaf buffers make up the difference to the
+  strip's mean arrival.
 - The SRAMs are clocked ahead of the registers that drive them, to meet the
   50 ps hold time of their pins. We plan a lead of about 40 ps (estimate), and
   the slice's first clock tree run will give the figure. Hold buffers instead,

@@ -131,3 +131,69 @@ this table.
      - 63,783 instances
      - 2026-12-23
      - ef8eb5d
+   * - `slice-r4 <slice-r4.rst>`_
+     - slice, outline 104.112 x 114.48 um
+     - final, GDS, views, whole sign-off
+     - +11.0 (sign-off +18.2)
+     - 0
+     - +5.5 (sign-off +6.0)
+     - 0
+     - 0
+     - 5,841 (51.0%)
+     - 2026-12-23
+     - 9ca958e with the outline edited
+   * - `top-r1 <top-r1.rst>`_
+     - top, strip 54 um, tree a net
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -523.9 before repair
+     - not run
+     - not run
+     - 60,727 after placement
+     - 2026-12-23
+     - 9ca958e with the top's RTL in progress
+   * - `top-r2 <top-r1.rst>`_
+     - top, strip 54 um
+     - global route, stopped on overflow
+     - -0.05
+     - -0.05
+     - +5.0
+     - 194,765
+     - not run
+     - 61,382
+     - 2026-12-23
+     - 9ca958e with the top's RTL in progress
+   * - `top-r3 <top-r3.rst>`_
+     - top, strip 100 um
+     - global route, stopped on overflow
+     - +3.2
+     - 0
+     - +5.1
+     - 481
+     - not run
+     - 60,992
+     - 2026-12-23
+     - 9ca958e with the top's RTL in progress
+   * - `top-r4 <top-r5.rst>`_
+     - top, strip 100 um, upper layers' reserve lowered
+     - final, GDS, picture
+     - +24.2
+     - 0
+     - +4.4
+     - 65 over the adjusted capacity, none over the tracks
+     - 0
+     - 62,529
+     - 2026-12-23
+     - 9ca958e with the top's RTL in progress
+   * - `top-r5 <top-r5.rst>`_
+     - top, trunk fixed, GDS with the slice's LEF by full path
+     - final, GDS, picture, whole sign-off
+     - +21.7
+     - 0
+     - +2.4
+     - 55 over the adjusted capacity, none over the tracks
+     - 0
+     - 62,560 (79%)
+     - 2026-12-23
+     - d3c9250 with the top's stages

@@ -1,14 +1,17 @@
 include = "signoff/nolina_rde.limits.toml"
 design = "design.json"
 
-# The slice flow writes the slice's views; -D slice_views=FOLDER points at others.
+# The slice flow writes the slice's views and GDS; -D slice_views=FOLDER, slice_build=FOLDER and
+# top_build=FOLDER point at others.
 [vars]
 slice_views = "build/rde_slice/views"
+slice_build = "build/rde_slice"
+top_build = "build/nolina_rde"
 
 [files]
-synth = "build/nolina_rde/synth/synth.v"
-def = "build/nolina_rde/6_final.def"
-gds = "build/nolina_rde/6_final.gds"
+synth = "$top_build/synth/synth.v"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -22,7 +25,7 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "rde_slice"
 lef = "$slice_views/rde_slice.lef"
-gds = "build/rde_slice/6_final.gds"
+gds = "$slice_build/6_final.gds"
 lib = { slow = "$slice_views/rde_slice_SS.lib", typical = "$slice_views/rde_slice_TT.lib", fast = "$slice_views/rde_slice_FF.lib" }
 
 # PORT BUDGETS
@@ -61,6 +64,12 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ing0_header[15]", "ing0_header[16]", "ing0_header[17]", "ing0_header[18]", "ing0_header[19]", "ing0_header[20]", "ing0_header[21]", "ing0_header[22]", "ing0_header[23]", "ing0_header[24]", "ing0_header[25]", "ing0_header[26]", "ing0_header[27]", "ing0_header[28]", "ing0_header[29]", "ing0_header[30]", "ing0_header[31]", "ing1_header[15]", "ing1_header[16]", "ing1_header[17]", "ing1_header[18]", "ing1_header[19]", "ing1_header[20]", "ing1_header[21]", "ing1_header[22]", "ing1_header[23]", "ing1_header[24]", "ing1_header[25]", "ing1_header[26]", "ing1_header[27]", "ing1_header[28]", "ing1_header[29]", "ing1_header[30]", "ing1_header[31]", "ing2_header[15]", "ing2_header[16]", "ing2_header[17]", "ing2_header[18]", "ing2_header[19]", "ing2_header[20]", "ing2_header[21]", "ing2_header[22]", "ing2_header[23]", "ing2_header[24]", "ing2_header[25]", "ing2_header[26]", "ing2_header[27]", "ing2_header[28]", "ing2_header[29]", "ing2_header[30]", "ing2_header[31]", "ing3_header[15]", "ing3_header[16]", "ing3_header[17]", "ing3_header[18]", "ing3_header[19]", "ing3_header[20]", "ing3_header[21]", "ing3_header[22]", "ing3_header[23]", "ing3_header[24]", "ing3_header[25]", "ing3_header[26]", "ing3_header[27]", "ing3_header[28]", "ing3_header[29]", "ing3_header[30]", "ing3_header[31]"]
+reason = "header bits 31 to 15 of every ingress link are reserved, sent as zero and ignored (the interface specification, section Ingress links)"
+
 # MODES
 [[mode]]
 name = "func"
@@ -73,9 +82,9 @@ sdc = ["constraints/nolina_rde_shift.sdc"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains, and each slice's scan inputs then come from the last core flop of its chain"
 
 # CROSSINGS
 [[crossing]]
@@ -83,12 +92,6 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized by three flops in the core and the ring domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_en holds every synchronized reset inactive while shifting, so the resets reach no register in this mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -9,6 +9,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--blocks", nargs="*", default=[])
 parser.add_argument("--black-box", nargs="*", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -41,8 +42,24 @@ for name in abstracts:
 
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
-for gds in args.gds:
+if not args.blocks:
+    for gds in args.gds:
+        layout.read(gds, merge)
+
+# HARDENED BLOCKS
+# A block's GDS carries the cells that it uses. Reading the libraries on top of it would draw
+# those cells twice, so the libraries then fill only the cells that are still empty.
+for gds in args.blocks:
     layout.read(gds, merge)
+if args.blocks:
+    for gds in args.gds:
+        library = db.Layout()
+        library.read(gds)
+        for name in abstracts:
+            cell = layout.cell(name)
+            source = library.cell(name)
+            if cell.is_empty() and source is not None:
+                cell.copy_tree(source)
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():

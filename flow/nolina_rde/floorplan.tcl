@@ -86,6 +86,13 @@ set table_y [expr {[snap_y [expr {$south_y - $macro_halo - $table_height}]] - $r
 place_on_tracks [lindex $tables 0] $west_x $table_y MY 0 -$row_height
 place_on_tracks [lindex $tables 1] [snap_x [expr {$die_width - $east_margin - $table_width}]] $table_y R0 0 -$row_height
 
+# CHANNELS AND MARGINS
+# A soft blockage north of the strip keeps the global placer's logic out of the channels and
+# margins. Buffers of the clock tree and of repair may still be legalized there.
+set blockage [odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu [expr {$south_y - $macro_halo}]] \
+  [$core xMax] [$core yMax]]
+$blockage setSoft
+
 # PINS
 # Each ingress link with its credit takes a quarter of the south edge, link 0 westmost. Egress
 # leaves on the north edge above the column of its slice. Ring, clocks, resets and scan enter on

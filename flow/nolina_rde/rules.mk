@@ -11,7 +11,8 @@ TOP_NETLIST := $(TOP)/synth/synth.v
 TOP_LEVEL := $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
 TOP_PLACED := $(TOP)/3_4_detail_place
 
-.PHONY: design-json synth-top floorplan-top place-top ci-top early-top check-floorplan-top check-floorplan-bad
+.PHONY: design-json synth-top floorplan-top place-top clock-top route-top final-top gds-top image-top ci-top early-top \
+  check-floorplan-top check-floorplan-bad
 
 # DESIGN LIST
 # design.json is generated from the sources; CI fails when it is out of step with them.
@@ -56,8 +57,45 @@ $(eval $(call top_stage,3_2_scan_stitch,flow/nolina_rde/scan_stitch.tcl,$(TOP)/3
 $(eval $(call top_stage,3_3_repair,flow/lib/repair.tcl,$(TOP)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_4_detail_place,flow/lib/detail_place.tcl,$(TOP)/3_3_repair.odb))
 
+$(eval $(call top_stage,4_1_clock_tree,flow/nolina_rde/clock_tree.tcl,$(TOP_PLACED).odb))
+$(eval $(call top_stage,5_1_global_route,flow/lib/global_route.tcl,$(TOP)/4_1_clock_tree.odb))
+$(eval $(call top_stage,5_2_antenna,flow/lib/antenna.tcl,$(TOP)/5_1_global_route.odb))
+$(eval $(call top_stage,5_3_detail_route,flow/lib/detail_route.tcl,$(TOP)/5_2_antenna.odb))
+$(eval $(call top_stage,5_4_fill,flow/lib/fill.tcl,$(TOP)/5_3_detail_route.odb))
+$(eval $(call top_stage,5_5_eco,flow/lib/eco.tcl,$(TOP)/5_4_fill.odb))
+$(eval $(call top_stage,6_final,flow/lib/final.tcl,$(TOP)/5_5_eco.odb))
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
 floorplan-top: $(TOP)/2_5_clock.odb
 place-top: $(TOP_PLACED).odb
+clock-top: $(TOP)/4_1_clock_tree.odb
+route-top: $(TOP)/5_4_fill.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+image-top: $(TOP)/reports/final.png
+
+# GDS AND PICTURE
+# The slice's routed GDS fills its abstract ahead of the cell libraries, which then fill only
+# the cells that are still empty. The exponent tables have no layout and stay black boxes.
+# The slice's LEF is named by its full path: the DEF reader looks for a relative one beside the
+# DEF, and without the LEF's size it mirrored the east slices onto the west ones.
+SLICE_GDS ?= $(SLICE)/6_final.gds
+top_setting = $$(echo 'source $(TOP_SETUP); puts [concat $(1)]' | SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) tclsh)
+
+$(TOP)/gds.key: FORCE
+	@$(call update_key,flow/lib/gds_merge.py flow/nolina_rde/rules.mk $(TOP_SETUP) $(SLICE_GDS),)
+
+$(TOP)/6_final.gds: $(TOP)/gds.key $(TOP)/6_final.def
+	$(KLAYOUT_PYTHON) flow/lib/gds_merge.py --def $(TOP)/6_final.def \
+	  --tech $(call top_setting,$$klayout_tech) \
+	  --lef $(call top_setting,$$tech_lef $$cell_lefs $$macro_lefs) \
+	  --blocks $(SLICE_GDS) --gds $(call top_setting,$$cell_gds) --black-box $(call top_setting,$$table_master) \
+	  --out $@ > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/6_gds.log
+
+$(TOP)/reports/final.png: $(TOP)/6_final.gds flow/lib/layout_image.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/layout_image.py --gds $< --out $@ --width 700 \
+	  --layer 40/0 '#3060d0' --layer 50/0 '#d04040' --layer 60/0 '#30a050' --layer 70/0 '#b0b000'
 
 # CHECKS
 # The constraints and supplies in both modes on the stitched design, then the floorplan and

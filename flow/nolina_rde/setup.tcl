@@ -67,7 +67,10 @@ set synth_late_derate 1.10
 # them, the strip of top logic on the south side, and margins on the other edges.
 set core_margin 1.08
 set slice_channel 12.0
-set strip_height 54.0
+# The strip holds the top's 10,600 um2 of cells after the clock tree at about 54%. At 54 um it
+# held two thirds of them, the rest spread into the channels and margins, and global routing
+# overflowed on a third of the die.
+set strip_height 100.0
 set west_margin 6.0
 set east_margin 6.0
 set north_margin 6.0
@@ -122,3 +125,29 @@ set setup_margin 0.0
 # The repair counts the slices and tables as used area, so the top's bound sits higher than the
 # slice's although the strip and channels are no fuller.
 set max_utilization 95
+
+# CLOCK TREE
+# The trunk to the slices' root gates and the strip's root is placed by hand, and the tree
+# builder works below the strip's root.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set table_clock_pin clk
+set hold_margin 5
+
+# ROUTING
+# Clock wires may also take M7, which crosses the slices. The upper layers reach no cell pin and
+# keep back less: at 0.2 on M5 to M7 the central channel lacked 4 of its 1,016 tracks for the
+# buses to the north slices. M2 and M4 keep back a little less than in the slice, because the
+# buses turning into the central channel took 59 tracks of their reserve there.
+set clock_routing_layers M5-M7
+set route_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.05}
+set antenna_margin 10
+set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+
+# ECO
+set eco_hold_margin 2
+set rcx_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap tag $vt_tags { file join $platform gds asap7sc7p5t_28_${tag}_220121a.gds }]
