@@ -49,9 +49,24 @@
       "tb/nolina_rde_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=c1",
+      "+test=c64",
+      "+test=dr_rows",
+      "+test=dr_norm",
+      "+test=dr_window",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets_min",
+      "+test=errors",
+      "+test=resets_min +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,6 +36,9 @@ model = sorted(pathlib.Path("model").glob("*_pkg.sv")) + sorted(
 bench = sorted(path for path in pathlib.Path("tb").glob("*.sv") if path.stem != BENCH_TOP)
 bench += [pathlib.Path("tb") / f"{BENCH_TOP}.sv"]
 
+# The slice is tested where it stands, by every run of the top's testbench.
+top_bench = json.loads(pathlib.Path("design.json").read_text())["bench"]
+
 design = {
     "top": TOP,
     "files": slice_files,
@@ -46,8 +49,10 @@ design = {
         "top": BENCH_TOP,
         "files": rest + [path.as_posix() for path in model + bench],
         "inc": [],
+        "data": top_bench["data"],
+        "timescale": top_bench["timescale"],
         "instance": "dut.u_slice0",
-        "plusargs": ["+test=workload"],
+        "plusargs": top_bench["plusargs"],
     },
     "spec": "doc/interface.rst",
     "model": "model/rde_model.sv",
