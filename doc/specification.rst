@@ -751,6 +751,35 @@ some 34,000 registers) keep switching, so we expect the idle figure to stay
 well under the limit (estimate). The figure will come from the workload run,
 which ends with an idle stretch with the clocks running.
 
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit ef8eb5d (the files under
+``rtl/``). The runs after it, slice-r4 and top-r5 to GDS and their sign-off
+runs, called for no RTL change. A later change to the RTL needs a reason from
+a report, a review or a failing test, and is recorded with it.
+
+The freeze fixes the outlines, which the final revision keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - die area
+     - how it was set
+   * - ``rde_slice``
+     - 104.112 x 114.48 um
+     - 11,918.7 um²
+     - 51.0% utilization after clock tree and repair, without fill or decap,
+       by the floorplan check on run slice-r4
+   * - ``nolina_rde``
+     - 232.224 x 346.96 um
+     - 80,572.4 um²
+     - four slices 2x2 with 12 um channels, a 100 um south strip, 6 um
+       margins west and north (run top-r5); 1.494:1 against the limit of
+       1.5:1
+
 Final revision
 --------------
 
