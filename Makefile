@@ -158,7 +158,8 @@ CI_TARGETS := ci-function ci-slice check-floorplan-slice eqcheck-slice early-sli
 ci-function:
 	signoff run signoff/nolina_rde.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-check-floorplan-slice: $(SLICE)/3_4_detail_place.odb
+# Utilization binds after clock tree and repair, so the check reads the clock tree stage.
+check-floorplan-slice: $(SLICE)/4_1_clock_tree.odb
 	export CHECK_SETUP=$(SLICE_SETUP) CHECK_DESIGN=$<; \
 	  $(LAYOUT) $(LAYOUT_LOG) $(SLICE)/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
 	  || { grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log; exit 1; }
