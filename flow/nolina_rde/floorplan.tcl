@@ -27,6 +27,7 @@ set row_height [ord::dbu_to_microns [$row_site getHeight]]
 # Macro corners go on the row and site grid, so rows beside them start on a whole site.
 proc snap_x {x} { expr {$::core_left + round(($x - $::core_left) / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height} }
+proc snap_y_below {y} { expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height} }
 
 # Places a macro, then steps it by whole sites or rows until its signal pins lie on the tracks
 # of their layer, which the router needs to reach them.
@@ -59,7 +60,9 @@ proc place_on_tracks {name x y orientation step_x step_y} {
 set west_x [snap_x $west_margin]
 set east_x [snap_x [expr {$west_margin + $slice_width + $slice_channel}]]
 set south_y [snap_y $strip_height]
-set north_y [snap_y [expr {$strip_height + $slice_height + $slice_channel}]]
+# The north row snaps down onto the rows, so that the channel between the rows never passes
+# its 12 um.
+set north_y [snap_y_below [expr {$south_y + $slice_height + $slice_channel}]]
 set slice_places [list \
   u_slice0 $west_x $south_y R0 \
   u_slice1 $east_x $south_y MY \
