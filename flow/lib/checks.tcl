@@ -29,8 +29,13 @@ set found {}
 foreach line [split [string trim $messages] \n] {
   set line [string trim $line]
   if {$line eq "" || [string match {Warning: There are *} $line]} continue
-  set ends [find_timing_paths -to [get_pins -quiet $line] -path_delay max]
-  if {[llength $ends] && [[lindex $ends 0] is_path_delay]} continue
+  # The timer's own notes (a tied pin of a hardened block in shift mode) are not endpoints.
+  if {[regexp {^\[(WARNING|INFO) } $line]} continue
+  set pins [get_pins -quiet $line]
+  if {[llength $pins]} {
+    set ends [find_timing_paths -to $pins -path_delay max]
+    if {[llength $ends] && [[lindex $ends 0] is_path_delay]} continue
+  }
   lappend found $line
 }
 verdict endpoints $found
