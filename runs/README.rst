@@ -188,10 +188,10 @@ this table.
      - 9ca958e with the top's RTL in progress
    * - `top-r5 <top-r5.rst>`_
      - top, trunk fixed, GDS with the slice's LEF by full path
-     - final, GDS, picture, whole sign-off
-     - +21.7
+     - final, GDS, picture, whole sign-off (FAIL)
+     - +21.7 (sign-off +59.6)
      - 0
-     - +2.4
+     - +2.4 (sign-off +2.9)
      - 55 over the adjusted capacity, none over the tracks
      - 0
      - 62,560 (79%)

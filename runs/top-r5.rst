@@ -99,3 +99,50 @@ inputs, whose minimum delay is zero from the mean arrival.
 The picture (``make image-top``, M4 blue, M5 red, M6 green, M7 yellow) is
 ``images/top-r5.png``. M7 carries the buses over the south slices and down
 the central channel.
+
+Sign-off
+--------
+
+The whole run (112 min 30 s at 4 threads) ended SIGNOFF FAIL. Two other
+sign-off runs of the top shared the machine, and the kernel ended the mutant
+analysis's proof runs for lack of memory. The mutants check still passed on
+its simulations. 24 checks passed, among them slack (setup +59.6 ps at SS,
+hold +2.9 ps at FF), clocks (skew 36.3 ps, port skew 8.8 ps, latency 505 ps,
+clock slew 29.3 ps), electrical, sdc, constrained, routing (no violation),
+drc (168 of 840 windows, no marker judged), lvs, grid, ir (0.64%), power
+(35.9 mW), bench, coverage, gatesim, mutants and goals (64 elements a cycle,
+latency 12 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure or message
+     - cause and state
+   * - structure
+     - 68 unread inputs, ``ing0_header[15]`` and up
+     - header bits 31 to 15 are reserved by the interface; listed under
+       ``[[allow]]`` after the run
+   * - crossings
+     - the shift-mode entry for the resets matches no crossing
+     - sign-off does not search mode shift; the entry was removed after the run
+   * - equiv, rtl
+     - 8 of 1,878 slice inputs differ (``u_slice*/scan_in[1:0]``); rtl also
+       leaves ``u_slots.state_match[3:0]`` undecided
+     - the scan stitch drives the slices' scan inputs; the pins are now listed
+       under ``[[inserted]]`` after the run, not yet rerun
+   * - levels
+     - the slice's own run says OPEN
+     - its bench, power and record rows (slice-r4)
+   * - record
+     - no row for nolina_rde in the sign-off record
+     - written with ``--record`` once the run passes
+
+Global routing twice ended with tracks over the adjusted capacity (65 and 55,
+each edge with free tracks) and the stage went on to detailed routing, which
+routed clean. The rule of a clean global route was therefore not held
+strictly in top-r4 and top-r5.
+
+A run of the two checks alone after those edits
+(``--only structure,crossings``, 3 min) passed both. The excerpt of the whole
+run is ``signoff/nolina_rde-top-r5.txt``.
