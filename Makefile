@@ -31,7 +31,7 @@ SLICE_SDC := constraints/rde_slice_func.sdc constraints/rde_slice_shift.sdc
 SLICE_RTL ?= $(call design_files,designs/rde_slice.json)
 SLICE_NETLIST := $(SLICE)/synth/synth.v
 
-.PHONY: synth floorplan place clock route eco final gds-slice image-slice views ci-slice eqcheck-slice \
+.PHONY: synth floorplan place clock route eco final gds-slice image-slice views ci-slice equiv-slice \
   early-slice signoff-slice
 
 synth: $(SLICE_NETLIST)
@@ -137,9 +137,9 @@ ci-slice: $(SLICE)/3_2_scan_stitch.odb
 	done; exit $$status
 
 # The stitched netlist against the RTL, with scan_en held low and the scan outputs left out.
-eqcheck-slice: $(SLICE)/3_2_scan_stitch.odb
+equiv-slice: $(SLICE)/3_2_scan_stitch.odb
 	$(EQUIVALENCE) --setup $(SLICE_SETUP) --netlist $(SLICE)/3_2_scan_stitch.v --hints $(SLICE)/synth \
-	  --work $(SLICE)/eqcheck --threads $(THREADS) --remove-port scan_out --constant scan_en=0 \
+	  --work $(SLICE)/equivalence --threads $(THREADS) --remove-port scan_out --constant scan_en=0 \
 	  --clock core_clk -- $(SLICE_RTL)
 
 early-slice: $(SLICE)/3_4_detail_place.odb
@@ -151,7 +151,7 @@ signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
 
 # TOP LEVEL
 # The top's own stages and checks come from its rules, which add themselves to these lists.
-CI_TARGETS := ci-function ci-slice check-floorplan-slice eqcheck-slice early-slice
+CI_TARGETS := ci-function ci-slice check-floorplan-slice equiv-slice early-slice
 
 # The function checks of the sign-off command on the RTL alone: the lock, design.json, every
 # bench run, coverage and the mutants.
