@@ -125,17 +125,19 @@ None of them has run yet.
      - in the final revision's test plan, the sum 131,069 at C = 8 with
        offsets 0 and 3
    * - R2-4
-     - The clock's insertion delay at the top would take a large part of
-       the 500, 550 and 450 ps port budgets if they were counted from the
-       clock's source.
-     - low
-     - None needed. The specification counts the port budgets from the mean
-       clock arrival at the port registers, so insertion delay takes nothing
-       from them. What remains is the spread of the port registers about
-       their mean, which the top's tree holds with ungated branches for the
-       port registers.
-     - the top's timing runs (port budgets and port skew), to be confirmed
-       at the top's first clock tree run
+     - The clock's insertion delay at the top costs hold buffers on every
+       ingress input, whose minimum delay is zero.
+     - medium
+     - Partly holds. The port budgets count from the mean clock arrival at
+       the port registers, so the delay itself takes nothing from them, and
+       run top-r5 met the budgets with 8.8 ps of port skew. But the 5%
+       derate on about 290 ps of insertion at FF, with the 10 ps hold
+       uncertainty, still asks for about 40 ps on each input: the tree
+       stage's hold repair added about 5,870 buffers, nearly all on the
+       ingress inputs. Open: a shorter feed to the strip's port registers,
+       or a latch ahead of each capture register, would cut them.
+     - top-r5 (sign-off clocks and slack checks; the tree stage's hold
+       repair count)
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a
