@@ -197,3 +197,14 @@ this table.
      - 62,560 (79%)
      - 2026-12-23
      - d3c9250 with the top's stages
+   * - `slice-r5 <slice-r5.rst>`_
+     - slice
+     - whole sign-off, bench mended
+     - +11.0 (sign-off +18.2)
+     - 0
+     - +5.5 (sign-off +6.0)
+     - 0
+     - 0
+     - 5,841 (51.0%), 24,306 instances
+     - 2026-12-23
+     - the layout of slice-r4, design file at 3500a6b
