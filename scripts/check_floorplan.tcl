@@ -308,7 +308,7 @@ if {[llength $above] && [layer_number [lindex $above end]] > [layer_number $top_
 
 # SCAN CHAINS
 # Each chain is traced from its scan input through the flops' scan inputs. A chain that enters
-# a slice ends there; the slice's own check covers its inside.
+# a slice goes on from the slice's matching scan output; the slice's own check covers its inside.
 proc clock_port {inst} {
   set term [$inst findITerm CLK]
   set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
@@ -385,12 +385,14 @@ proc first_stage {inst domain} {
 set scan_misses $misses
 set all_scan [lmap inst $cells { if {[$inst findITerm SI] eq "NULL"} continue; set inst }]
 set seen [dict create]
+set seen_blocks [dict create]
 set chains 0
 set chain_text {}
 foreach port [lsort -dictionary [lmap port [$block getBTerms] { if {![string match scan_in* [$port getName]]} continue; $port getName }]] {
   set net [[$block findBTerm $port] getNet]
   if {$net eq "NULL"} { miss scan "$port drives nothing"; continue }
   set flops {}
+  set blocks {}
   set domains {}
   set end ""
   while {1} {
@@ -401,7 +403,15 @@ foreach port [lsort -dictionary [lmap port [$block getBTerms] { if {![string mat
       break
     }
     set inst [[lindex $loads 0] getInst]
-    if {[[$inst getMaster] getType] eq "BLOCK"} { set end [$inst getName]; break }
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set pin [string map {scan_in scan_out} [[[lindex $loads 0] getMTerm] getName]]
+      if {[dict exists $seen_blocks [$inst getName]/$pin]} { miss scan "[$inst getName]/$pin is in two chains"; break }
+      dict set seen_blocks [$inst getName]/$pin 1
+      lappend blocks [$inst getName]
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} { miss scan "[$inst getName]/$pin ends the chain from $port with no output"; break }
+      continue
+    }
     if {[dict exists $seen [$inst getName]]} { miss scan "[$inst getName] is in two chains"; break }
     dict set seen [$inst getName] 1
     lappend flops $inst
@@ -414,7 +424,7 @@ foreach port [lsort -dictionary [lmap port [$block getBTerms] { if {![string mat
   if {[llength $flops] && [first_stage [lindex $flops end] [lindex [dict keys $domains] 0]]} {
     miss scan "the chain from $port ends on a synchronizer's first stage, [[lindex $flops end] getName]"
   }
-  lappend chain_text "$port [llength $flops] flops to $end"
+  lappend chain_text "$port [llength $flops] flops[expr {[llength $blocks] ? " and [join $blocks {, }]" : ""}] to $end"
 }
 if {$chains != $scan_chains} {
   miss scan "found $chains chains, the settings say $scan_chains"

@@ -82,9 +82,9 @@ sdc = ["constraints/nolina_rde_shift.sdc"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains, and each slice's scan inputs then come from the last core flop of its chain"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement, so only the layout has the chains; each scan output then comes from the last core flop of its chain"
 
 # CROSSINGS
 [[crossing]]

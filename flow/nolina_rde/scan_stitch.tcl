@@ -122,52 +122,82 @@ foreach inst [$block getInsts] {
 }
 if {![llength $core_flops] || ![llength $ring_flops]} { error "no scan flops on one of the clocks" }
 
+# PORT BUFFERS
+# A chain's last flop drives its scan output through a buffer at the pin.
+proc port_buffer {index} {
+  set port [$::block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL"} { error "no port scan_out\[$index\]" }
+  $port disconnect
+  set net [odb::dbNet_create $::block scan_out_net_$index]
+  $port connect $net
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] scan_out_buffer_$index]
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  return [$buffer findITerm A]
+}
+
+# The slice output behind a net, back through the buffers and inverters that placement adds.
+proc slice_output {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::slice_master} { return $driver }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 # CORE CHAINS
-# Chain k runs from scan_in[k] through a share of the core flops into the slice chain that the
-# RTL joins to that port, and leaves through the slice to scan_out[k]. The core flops are parted
-# by x, and the shares go to the chains in the order of their slice inputs from west to east.
-set entries {}
+# Chain k enters the slice chain that the RTL joins to scan_in[k], leaves it as the RTL does,
+# and runs through a share of the core flops to scan_out[k]. The slice's scan inputs therefore
+# see the same ports as in the RTL. The core flops are parted by x, and the shares go to the
+# chains in the order of their slice outputs from west to east. Each share runs from north to
+# south, towards its port.
+set exits {}
 foreach slice [lmap cell [get_cells -hierarchical -filter "ref_name == $slice_master"] { $block findInst [get_full_name $cell] }] {
   foreach term [$slice getITerms] {
-    if {![string match {scan_in*} [[$term getMTerm] getName]]} continue
+    set pin [[$term getMTerm] getName]
+    if {![string match {scan_in*} $pin]} continue
     set port [input_port [$term getNet]]
-    if {$port eq ""} { error "[$slice getName]/[[$term getMTerm] getName] is not joined to a scan input port" }
-    lassign [$term getAvgXY] found x y
-    lappend entries [list $x $port $term]
+    if {$port eq ""} { error "[$slice getName]/$pin is not joined to a scan input port" }
+    set out_port [string map {scan_in scan_out} $port]
+    set out_net [port_net $out_port]
+    set exit [slice_output $out_net]
+    set slice_pin [string map {scan_in scan_out} $pin]
+    if {$exit eq "NULL" || [$exit getInst] ne $slice || [[$exit getMTerm] getName] ne $slice_pin} {
+      error "$out_port is not driven by [$slice getName]/$slice_pin"
+    }
+    lassign [$exit getAvgXY] found x y
+    lappend exits [list $x $port $out_port [$slice getName]]
   }
 }
 set core_chains [expr {$scan_chains - 1}]
-if {[llength $entries] != $core_chains} { error "found [llength $entries] slice chains for $core_chains core chains" }
-set entries [lsort -integer -index 0 [lsort -dictionary -index 1 $entries]]
+if {[llength $exits] != $core_chains} { error "found [llength $exits] slice chains for $core_chains core chains" }
+set exits [lsort -integer -index 0 [lsort -dictionary -index 1 $exits]]
 
 set by_x [lmap entry [lsort -integer -index 0 [lmap flop $core_flops { list [lindex [centre $flop] 0] $flop }]] { lindex $entry 1 }]
 set share [expr {([llength $by_x] + $core_chains - 1) / $core_chains}]
 set report [open $reports/scan_chains.rpt w]
-foreach entry $entries index [lsearch -all $entries *] {
-  lassign $entry x port term
-  set in_net [$term getNet]
-  $term disconnect
+foreach entry $exits index [lsearch -all $exits *] {
+  lassign $entry x port out_port slice_name
+  set in_net [port_net $out_port]
+  set out_term [port_buffer [string trim [string range $out_port 8 end] {[]}]]
   set group [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-  puts $report [stitch "$port to [[$term getInst] getName]" $in_net [serpentine $group $band] $term core_clk]
+  puts $report [stitch "$port through $slice_name" $in_net [lreverse [serpentine $group $band]] $out_term core_clk]
 }
 
 # RING CHAIN
 # The ring domain has its own chain, which the RTL ends on a constant; the tie cell gives way.
 set ring_port "scan_in\[$scan_ring_chain\]"
-set out_net [port_net "scan_out\[$scan_ring_chain\]"]
-foreach iterm [$out_net getITerms] {
+foreach iterm [[port_net "scan_out\[$scan_ring_chain\]"] getITerms] {
   if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
 }
-set out_port [$block findBTerm "scan_out\[$scan_ring_chain\]"]
-$out_port disconnect
-set ring_out [odb::dbNet_create $block scan_ring_out]
-$out_port connect $ring_out
-set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_out_buffer_$scan_ring_chain]
-lassign [$out_port getFirstPinLocation] found x y
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-[$buffer findITerm Y] connect $ring_out
-puts $report [stitch "$ring_port to scan_out\[$scan_ring_chain\]" [port_net $ring_port] [serpentine $ring_flops $band] [$buffer findITerm A] ring_clk]
+set out_term [port_buffer $scan_ring_chain]
+puts $report [stitch "$ring_port to scan_out\[$scan_ring_chain\]" [port_net $ring_port] [serpentine $ring_flops $band] $out_term ring_clk]
 close $report
 puts [exec cat $reports/scan_chains.rpt]
 

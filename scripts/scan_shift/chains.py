@@ -111,7 +111,7 @@ if args.report:
     reported = {}
     for line in report.splitlines():
         own = re.match(r"^chain (\d+): (\d+) flops", line)
-        segment = re.match(r"^scan_in\[(\d+)\] to (\w+): (\d+) flops", line)
+        segment = re.match(r"^scan_in\[(\d+)\] through (\w+): (\d+) flops", line)
         through = re.match(r"^scan_in\[(\d+)\] to scan_out\[\d+\]: (\d+) flops", line)
         if own:
             reported[int(own[1])] = int(own[2])
