@@ -22,6 +22,9 @@ def drop(level, path):
         return None, f"{level}: {path} is from a run that left the ir check out"
     check = report.get("checks", {}).get("ir")
     figure = (check or {}).get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # A check's figures carry the value with its record state; the run's figures are bare.
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)) or figure < 0:
         return None, f"{level}: {path} has no figure ir_drop_pct"
     print(f"{level}: {figure:.3f}% ({path}, ir check {check.get('status', 'without status') if check else 'absent'})")
