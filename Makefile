@@ -145,9 +145,11 @@ equiv-slice: $(SLICE)/3_2_scan_stitch.odb
 early-slice: $(SLICE)/3_4_detail_place.odb
 	signoff run signoff/rde_slice.toml -j $(THREADS) --early $(SLICE)/3_4_detail_place.def --out $(SLICE)/early
 
-# The whole sign-off of the slice, from whatever the checkout has to build.
+# The whole sign-off of the slice, from whatever the checkout has to build. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
-	signoff run signoff/rde_slice.toml -j $(THREADS)
+	signoff run signoff/rde_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # TOP LEVEL
 # The top's own stages and checks come from its rules, which add themselves to these lists.
@@ -170,9 +172,10 @@ SIGNOFF_TARGETS := signoff-slice
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
-# The own checks read the sign-off command's outputs, so they run after it.
-signoff: $(SIGNOFF_TARGETS)
-	$(MAKE) --no-print-directory own-checks
+# Each level's sign-off runs even when an earlier one fails, and the own checks read their
+# outputs, so they come last. The target fails if any part failed.
+signoff:
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) own-checks
 
 design-json-slice:
 	$(PYTHON) designs/rde_slice.py

@@ -128,8 +128,8 @@ check-floorplan-bad:
 early-top: $(TOP_PLACED).odb
 	signoff run signoff/nolina_rde.toml -j $(THREADS) --early $(TOP_PLACED).def --out $(BUILD)/signoff/nolina_rde.early
 
-signoff-top:
-	signoff run signoff/nolina_rde.toml -j $(THREADS)
+signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP_NETLIST) $(TOP_VIEWS) $(SLICE_GDS)
+	signoff run signoff/nolina_rde.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 CI_TARGETS += ci-top early-top
 SIGNOFF_TARGETS += signoff-top
