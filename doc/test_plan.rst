@@ -182,6 +182,42 @@ of them can change a port:
 Two of these (``heading`` and ``busy``) show that the testbench does not see
 a clock gate that stays open. The idle power check is what would catch them.
 
+The slice's sign-off runs the same testbench with each mutant in
+``u_slice0``. It draws 31 mutants over the whole slice and 21 in control
+logic. The testbench catches 45 of them, the proofs find two harmless, and
+five survive. By reading the RTL we find that none of the five can change a
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no port sees it
+   * - ``sum[23]`` stuck at 0 in the shift 7 fit test of lane 2
+     - a half takes at most C beats and C has seven bits, so a lane sum of at
+       most 127 mantissas lies within -2^22 and 2^22, and bits 23 and 22 are
+       always equal
+   * - ``sum_row`` loaded in every cycle, not only with ``s2_add``
+     - every reader of ``sum_row`` waits for ``sum_valid``, which is high only
+       after a cycle with ``s2_add``, and both forms then load the same row
+   * - ``sum_valid`` stuck at 1 out of reset
+     - the sum register always holds the newest sum of its row, so the repeated
+       writes store what the row holds already and the forwarding returns what
+       the macros would. After a reset a row is read only once its first beat
+       has passed the sum register.
+   * - ``land_slot`` loaded in every cycle but the one in which half 1 lands
+     - the normalizer's last read before half 1 is always half 0 of the same
+       block, so the register already holds that slot
+   * - ``land_tag`` loaded in every cycle but the one in which half 1 lands
+     - for the same reason it holds the tag of the same slot, and that tag
+       changes only with a claim, which cannot come before the block's result
+       has left
+
+The proofs of the ``sum_row`` and ``sum_valid`` mutants report a difference
+because they treat the macro pins as ports. The first changes the write row
+only while the write is off, and the second writes rows again with the data
+they already hold.
+
 Final revision
 --------------
 
