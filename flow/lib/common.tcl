@@ -18,6 +18,7 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   source $::rc_script
   set_dont_use $::dont_use
+  if {[info exists ::hold_cells]} { unset_dont_use $::hold_cells }
 }
 
 proc open_stage {{corners slow}} {

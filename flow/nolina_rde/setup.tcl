@@ -135,6 +135,9 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set table_clock_pin clk
 set hold_margin 5
+# The delay cells fall under the fractional-drive bar above, but give hold repair the most
+# delay for their area.
+set hold_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ROUTING
 # Clock wires may also take M7, which crosses the slices. The upper layers reach no cell pin and

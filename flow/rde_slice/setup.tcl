@@ -108,6 +108,9 @@ set macro_clock_pins {rclk wclk}
 # Flat timing at the top read hold inside a block 4 to 6 ps worse than the block alone, so the
 # tree's hold repair keeps 5 ps. The ECO stage mends what routing takes beyond that.
 set hold_margin 5
+# The delay cells fall under the fractional-drive bar above, but give hold repair the most
+# delay for their area.
+set hold_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ROUTING
 # Clock trunks go on M5 and M6, whose resistance the tree was built with. Global routing keeps
