@@ -780,6 +780,10 @@ The freeze fixes the outlines, which the final revision keeps.
        margins west and north (run top-r5); 1.494:1 against the limit of
        1.5:1
 
+After the freeze, hold repair was allowed the kit's delay cells, which need
+fewer cells for the same delay. The slice's utilization in the same outline
+then fell to 50.5% by the same check (run x2, recorded with top-r6).
+
 Final revision
 --------------
 
