@@ -133,11 +133,13 @@ None of them has run yet.
        run top-r5 met the budgets with 8.8 ps of port skew. But the 5%
        derate on about 290 ps of insertion at FF, with the 10 ps hold
        uncertainty, still asks for about 40 ps on each input: the tree
-       stage's hold repair added about 5,870 buffers, nearly all on the
-       ingress inputs. Open: a shorter feed to the strip's port registers,
-       or a latch ahead of each capture register, would cut them.
-     - top-r5 (sign-off clocks and slack checks; the tree stage's hold
-       repair count)
+       stage's hold repair added about 5,870 buffers in top-r5, nearly all
+       on the ingress inputs. With the kit's delay cells allowed for hold
+       repair it adds 2,764 cells (release-r1). Open: a shorter feed to the
+       strip's port registers, or a latch ahead of each capture register,
+       would cut them further.
+     - top-r5 and release-r1 (sign-off clocks and slack checks; the tree
+       stage's hold repair count)
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a
