@@ -85,7 +85,8 @@ set tap_distance 25
 
 # POWER GRID
 # Rails and the M5 and M6 stripes feed the standard cells. M7 crosses the slices' M6 pins, and
-# M8 and M9 carry the mesh. The cut pitches keep pdngen's via arrays inside the deck's spacing.
+# M8 and M9 carry the mesh. Each slice draws about 37 mW through its pins, so M7 to M9 are twice
+# as dense as the core alone would need. The cut pitches keep pdngen's via arrays inside the deck's spacing.
 set pdn_pin_layer M9
 set pdn_rails {M1 M2}
 set pdn_rail_width 0.018
@@ -94,9 +95,9 @@ set pdn_rail_pitch 0.54
 set pdn_stripes {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.256 10.8 2.0}
-  {M8 1.6 1.0 21.6 4.0}
-  {M9 1.6 1.0 21.6 4.0}
+  {M7 0.544 0.256 5.4 2.0}
+  {M8 1.6 1.0 10.8 4.0}
+  {M9 1.6 1.0 10.8 4.0}
 }
 set pdn_cut_pitch {M6 0.078 M8 0.114}
 set pdn_macro_straps {
