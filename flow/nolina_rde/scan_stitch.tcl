@@ -127,7 +127,17 @@ if {![llength $core_flops] || ![llength $ring_flops]} { error "no scan flops on 
 proc port_buffer {index} {
   set port [$::block findBTerm "scan_out\[$index\]"]
   if {$port eq "NULL"} { error "no port scan_out\[$index\]" }
+  # The net that the port leaves may carry the port's name, which the netlist would then give
+  # to two nets. It is renamed, or removed once nothing is left on it.
+  set old_net [$port getNet]
   $port disconnect
+  if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
+    if {[llength [$old_net getITerms]]} {
+      $old_net rename scan_chain_$index
+    } else {
+      odb::dbNet_destroy $old_net
+    }
+  }
   set net [odb::dbNet_create $::block scan_out_net_$index]
   $port connect $net
   set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_buffer] scan_out_buffer_$index]
