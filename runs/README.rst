@@ -7,6 +7,10 @@ are placed instances, with taps and macros. From detailed route on, slacks are
 on extracted wires. Each run that decided something has its record beside
 this table.
 
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
+and its record check compares later runs with it. It now holds release-r1.
+
 .. list-table::
    :header-rows: 1
 
@@ -208,3 +212,69 @@ this table.
      - 5,841 (51.0%), 24,306 instances
      - 2026-12-23
      - the layout of slice-r4, design file at 3500a6b
+   * - `top-r6 <top-r6.rst>`_
+     - top, scan chains entered at the slices
+     - final, GDS, equivalence and RTL checks
+     - +28.3
+     - 0
+     - +6.6
+     - 90 over the adjusted capacity, none over the tracks
+     - 0
+     - 62,524 (79%)
+     - 2026-12-23
+     - 4dca3c4
+   * - `top-x1 <top-r6.rst>`_
+     - top, without the router's crosstalk cures
+     - global route, congested (failed)
+     - -19.7 at detailed placement
+     - not run
+     - not run
+     - 1,132 tracks
+     - not run
+     - 60,280 at detailed placement
+     - 2026-12-23
+     - 4dca3c4 with the trial setting
+   * - `x2 <top-r6.rst>`_
+     - both levels, delay cells for hold
+     - final
+     - +25.6 slice, +31.5 top
+     - 0
+     - +3.9 slice, +5.4 top
+     - 0 slice, 30 top over the adjusted capacity
+     - 0
+     - 5,788 slice, 62,222 top
+     - 2026-12-23
+     - 96c93fe
+   * - `release-r1 <release-r1.rst>`_
+     - slice, from a clean checkout
+     - whole sign-off (PASS)
+     - +25.6 (sign-off +30.5)
+     - 0
+     - +3.9 (sign-off +3.6)
+     - 0
+     - 0
+     - 5,788 (50.5%), 23,818 cells
+     - 2026-12-23
+     - 96c93fe
+   * - `release-r1 <release-r1.rst>`_
+     - top, from a clean checkout
+     - whole sign-off (FAIL: structure, ir), own checks
+     - +31.5 (sign-off +57.3)
+     - 0
+     - +5.4 (sign-off +3.6)
+     - 30 over the adjusted capacity, none over the tracks
+     - 0
+     - 62,222 (78.4%), 78,690 cells
+     - 2026-12-23
+     - 96c93fe
+   * - `release-r1 <release-r1.rst>`_, mended top
+     - top, denser grid and renamed scan nets
+     - final, checks of the mended items
+     - +28.2
+     - 0
+     - +6.7
+     - 23 over the adjusted capacity, none over the tracks
+     - 0
+     - 62,246 (78%)
+     - 2026-12-23
+     - 84acafe

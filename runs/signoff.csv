@@ -1,0 +1,38 @@
+name,figure,value
+nolina_rde,bench_busy_end_ns,9482.5
+nolina_rde,bench_busy_start_ns,1692.5
+nolina_rde,bench_elements_per_cycle,64
+nolina_rde,bench_idle_end_ns,12717.5
+nolina_rde,bench_idle_start_ns,9717.5
+nolina_rde,bench_latency_cycles,12
+nolina_rde,cell_area_um2,11193.9
+nolina_rde,core_area_um2,79315.5
+nolina_rde,die_area_um2,80572.4
+nolina_rde,excepted_endpoints,336
+nolina_rde,exceptions,14
+nolina_rde,hold_slack_ns,0.003636
+nolina_rde,max_delays_ns,1
+nolina_rde,period_ns,1
+nolina_rde,power_mw,181.105
+nolina_rde,setup_slack_ns,0.057328
+nolina_rde,synth_cells,47157
+nolina_rde,timed_endpoints,59180
+nolina_rde,wire_length_um,924530
+rde_slice,bench_busy_end_ns,9482.5
+rde_slice,bench_busy_start_ns,1692.5
+rde_slice,bench_elements_per_cycle,64
+rde_slice,bench_idle_end_ns,12717.5
+rde_slice,bench_idle_start_ns,9717.5
+rde_slice,bench_latency_cycles,12
+rde_slice,cell_area_um2,4059.67
+rde_slice,core_area_um2,11451.2
+rde_slice,die_area_um2,11918.7
+rde_slice,excepted_endpoints,0
+rde_slice,exceptions,2
+rde_slice,hold_slack_ns,0.003613
+rde_slice,period_ns,1
+rde_slice,power_mw,36.7426
+rde_slice,setup_slack_ns,0.030513
+rde_slice,synth_cells,21462
+rde_slice,timed_endpoints,27782
+rde_slice,wire_length_um,159974
