@@ -98,3 +98,51 @@ Checks of the mended layout
 The top was rebuilt with commits bdfdc0b and 84acafe in a build folder of its
 own (setup +28.2 ps and hold +6.7 ps on the flow's extraction, no routing
 violation).
+A run of the sign-off command on that layout, with every check but the
+function checks, gatesim and DRC, passed all 21 of them
+(``signoff/nolina_rde-release-r1-mended.txt``, 57 min). The own checks that
+read the top's netlist then ran on its outputs, with the slice of release-r1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-r1
+     - mended top
+   * - sign-off structure, drivers
+     - 3 nets fail
+     - 0 nets
+   * - static IR drop, VDD and VSS
+     - 1.81%, 1.61%
+     - 0.88%, 0.78%
+   * - setup slack at SS, hold slack at FF (ps)
+     - +57.3, +3.6
+     - +39.8, +5.0
+   * - clock skew, port skew (ps)
+     - 30.2, 12.2
+     - 20.5, 5.6
+   * - power at TT, workload, slices included (mW)
+     - 181.1
+     - 181.5
+   * - own flat timing (worst slack of both modes and corners)
+     - -46.8 ps
+     - +3.6 ps (hold at FF, inside a slice)
+   * - own skew across the hierarchy
+     - 33.6 ps
+     - 38.9 ps
+   * - own scan shift at the top
+     - chains could not be traced
+     - 9 of 9 chains
+   * - own idle power
+     - 11.7%
+     - 11.8%
+   * - own IR drop of both levels
+     - 2.07%
+     - 1.14%
+   * - own SLVT share of the top, reset from unknown state
+     - 6.9%, pass
+     - 7.2%, pass
+
+Not run on the mended top: the DRC sample, gatesim on its netlist, and the
+function checks, which do not depend on the layout. Its whole sign-off is the
+next run.
