@@ -70,3 +70,9 @@ min = 64.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# OUTLINE AT RTL FREEZE
+# 232.224 x 346.96 um: four slices two by two with their channels, the south strip and margins.
+[[goal]]
+figure = "die_area_um2"
+max = 80573.0

@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+# OUTLINE AT RTL FREEZE
+# 104.112 x 114.48 um, set by 51% utilization after clock tree and repair.
+[[goal]]
+figure = "die_area_um2"
+max = 11919.0
