@@ -342,12 +342,16 @@ leaves them alone.
      - ``ROUND_MODE``
      - read, write
      - 0
-     - reserved for the final revision; reads zero in the base revision
+     - reserved for the final revision; reads zero in the base revision. In
+       the final revision ``[0]`` one selects stochastic rounding and zero
+       keeps nearest even (the specification, section Final revision).
    * - ``0x08``
      - ``ROUND_SEED``
      - read, write
      - 0
-     - reserved for the final revision; reads zero in the base revision
+     - reserved for the final revision; reads zero in the base revision. In
+       the final revision ``[31:0]`` is the seed of the rounding offsets (the
+       specification, section Final revision).
    * - ``0x0C``
      - ``BLOCKS_DONE``
      - read, write clears

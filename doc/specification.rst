@@ -793,6 +793,15 @@ its own sign-off configuration with the base limits and the frozen base named
 in it. It keeps the base outline, pins and macro placement, and a check
 compares the three with the base. It has not been built yet.
 
+In stochastic mode the normalizer adds an offset from 0 to ``2^s - 1`` to each
+lane sum and then rounds down, in place of rounding to nearest even. The
+offsets come from a hash of the block index, the lane and a seed, so the
+reference model reproduces every result exactly. The slice's pins do not
+change.
+
+Registers
+~~~~~~~~~
+
 Two slice registers that the base revision reserves become active.
 
 .. list-table::
@@ -800,30 +809,209 @@ Two slice registers that the base revision reserves become active.
 
    * - address
      - name
-     - contents in the final revision
+     - access
+     - reset
+     - contents
    * - ``0x04``
      - ``ROUND_MODE``
-     - ``[0]`` one selects stochastic rounding, zero keeps nearest even
+     - read, write
+     - 0
+     - ``[0]`` one selects stochastic rounding, zero keeps nearest even.
+       ``[31:1]`` read as zero.
    * - ``0x08``
      - ``ROUND_SEED``
-     - ``[31:0]`` seed of the rounding offsets
+     - read, write
+     - 0
+     - ``[31:0]`` seed of the offsets
 
-In stochastic mode each lane gets an offset ``u[i]`` from 0 to ``2^s - 1``,
-hashed from the block index and the seed, and lane ``i`` becomes
-``floor((S[i] + u[i]) / 2^s)``. The hash is fixed with the final revision's
-RTL and its reference model. With ``ROUND_MODE`` zero the results equal the
-base revision's.
+Both are reached like a slice's ``CONTRIB``, by a ring request to target 0
+to 3 at the addresses of the interface specification, section Registers. The
+ring node hands the access to the core, which drives the slice's ``cfg``
+port, and the register takes the new value at the ``core_clk`` edge that
+samples ``cfg_write``. A read returns the value written, with the unused bits
+of ``ROUND_MODE`` as zero. The top keeps no copy, and a write of the top's
+``CONTRIB`` does not reach them, so the host writes each slice on its own.
 
-The shift must then hold every lane in 16 bits whatever its own offset. It is
-the smallest ``s`` from 0 to 8 for which
+Both registers are in the core domain and follow the reset rules of
+``CONTRIB`` (the interface specification, section Resets).
+
+- A core reset, alone or together with a ring reset, clears both. Blocks
+  after it round to nearest even until ``ROUND_MODE`` is written again, and
+  the first read after it that is answered with status ``00`` returns zero.
+- A ring reset alone leaves both as they are. Blocks in the engine keep the
+  mode and seed that were set, and the first frame that the node receives
+  after the release reads back the values written before the reset.
+- A write that a ring reset cuts lands whole or not at all, so
+  ``ROUND_SEED`` never holds part of a new seed.
+
+Offsets
+~~~~~~~
+
+The hash takes the block index ``B`` and the lane ``l`` of each element.
+``B`` is the 11-bit index that the result header carries in ``[10:0]``, which
+the normalizer forms as ``{tag[2:0], slot, b[1:0]}``. ``l`` is the element's
+position in the block, 0 to 31, so result beat ``k`` carries lanes ``8k`` to
+``8k + 7``. All values in the hash are 16-bit unsigned, additions drop the
+carry out of bit 15, shifts are logical and drop the bits above bit 15, and
+``^`` is XOR. The two additions carry the mixing. A hash of XORs and shifts
+alone would be linear, and its offsets would then depend on only eight bits of
+the seed.
+
+.. code-block:: text
+
+   k  = {l[4:0], B[10:0]}
+   a  = k ^ seed[15:0]
+   t1 = a + seed[31:16]
+   t2 = t1 ^ (t1 >> 7)
+   t3 = t2 + (t2 << 3)
+   h  = t3[15:8] ^ t3[7:0]
+
+The offset ``u`` of a lane at shift ``s`` is the top ``s`` bits of the 8-bit
+``h``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift
+     - offset
+   * - 0
+     - ``u = 0``
+   * - 1 to 8
+     - ``u = h >> (8 - s)``, that is ``h[7:8-s]``, from 0 to ``2^s - 1``
+
+For example, block 5, lane 3 and seed zero give ``t3 = 0xD9DD`` and
+``h = 0x04``, and block 2,047, lane 31 and seed ``0xDEADBEEF`` give
+``t3 = 0x1B92`` and ``h = 0x89``, an offset of 4 at shift 3.
+
+Shift and rounding
+~~~~~~~~~~~~~~~~~~
+
+With ``ROUND_MODE`` zero the shift, exponent and lanes are those of the
+interface specification, section Result arithmetic, and every result equals
+the base revision's bit for bit.
+
+In stochastic mode the shift must hold every lane in 16 bits whatever its own
+offset. It is the smallest ``s`` from 0 to 8 for which
 ``floor((Smax + 2^s - 1) / 2^s) <= 32,767`` and
-``floor(Smin / 2^s) >= -32,768``, that is the largest offset applied to the
-most positive lane and zero offset to the most negative one. The
-nearest-even choice is not enough. A lane sum of 131,069 at C = 8 gives
-s = 2 under nearest even (32,767.25 rounds to 32,767), but an offset of 3
-lifts it to 32,768. The rule above picks s = 3 (row R2-3). The overflow
-rule is unchanged, with the offsets applied at the shift ``255 - E`` before
-the clamp.
+``floor(Smin / 2^s) >= -32,768``, where ``Smax`` and ``Smin`` are the
+block's largest and smallest lane sums, and 8 if there is none. The largest
+offset is applied to the most positive lane and no offset to the most
+negative one. Lane by lane, shift ``s`` holds a sum ``S`` with
+``-2^(s+15) <= S <= 2^(s+15) - 2^s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift
+     - largest sum
+     - smallest sum
+   * - 0
+     - 32,767
+     - -32,768
+   * - 1
+     - 65,534
+     - -65,536
+   * - 2
+     - 131,068
+     - -131,072
+   * - 3
+     - 262,136
+     - -262,144
+   * - 4
+     - 524,272
+     - -524,288
+   * - 5
+     - 1,048,544
+     - -1,048,576
+   * - 6
+     - 2,097,088
+     - -2,097,152
+   * - 7
+     - 4,194,176
+     - -4,194,304
+   * - 8
+     - 8,388,352
+     - -8,388,608
+
+The nearest-even choice is not enough (the design review, row R2-3). Lane
+sums of 131,069 at C = 8 give s = 2 under nearest even, since 32,767.25
+rounds to 32,767, but an offset of 3 lifts such a lane to
+``floor(131,072 / 4) = 32,768``. The rule above picks s = 3, because 131,069
+lies above 131,068. The stochastic shift is never below the nearest-even shift
+and at most one above it. Since C is at most 64, sums stay within shift 6.
+
+The exponent rule is unchanged. If ``E + s <= 255`` the result exponent is
+``E + s`` and the overflow bit is zero. Otherwise the shift used is
+``255 - E``, the result exponent is 255, the overflow bit is set and
+``OVERFLOWS`` counts the result. Because the stochastic shift can be one above
+the nearest-even shift, a block near exponent 255 can overflow in stochastic
+mode and not in nearest even.
+
+Lane ``l``, with sum ``S`` and the shift used ``s``, becomes
+
+.. code-block:: text
+
+   result = clamp16(floor((S + u) / 2^s))
+
+where ``u`` is the lane's offset at that same shift, also in overflow at
+``255 - E`` (``u`` is zero at E = 255), and ``clamp16`` limits the value to
+-32,768 and 32,767. The clamp acts only in overflow. Without overflow every
+result lies between ``floor(S / 2^s)`` and ``ceil(S / 2^s)``.
+
+Writes while blocks are in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalizer samples ``ROUND_MODE`` and ``ROUND_SEED`` once for each block,
+at the edge at which the block's half 1 lands in the normalizer register
+(edge 9 in section Pipeline and latency). The enable is the one that takes
+the block's exponent, tag and slot. The block then uses that pair for its
+shift and all 32 lanes, never a mix of old and new values. Both registers are
+sampled at the same edge, so a block that falls between a write of
+``ROUND_MODE`` and a later write of ``ROUND_SEED`` uses the new mode with the
+old seed.
+
+At the pins this becomes a rule in whole cycles. Let ``W`` be the
+``core_clk`` edge at which the slice samples ``cfg_write`` high for the
+register, and ``F`` the edge at which the block's first result beat (beat
+index 0) is sampled at the egress pins. The slice's egress register drives
+the engine's egress pins directly, so ``F`` is the same at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first result beat
+     - value of the written register that the block uses
+   * - ``F <= W + 3``
+     - old
+   * - ``F >= W + 4``
+     - new
+
+The bounds come from two fixed distances.
+
+- The register holds the new value from edge ``W`` on, as ``CONTRIB`` does.
+  A block that lands at ``W`` still samples the old value, and one that lands
+  at ``W + 1`` or later samples the new one.
+- From the landing of half 1 to the first beat at the pins takes exactly
+  three edges: the shift is chosen at the next edge, the egress register is
+  loaded at the one after, and the beat is sampled at the third (edges 9 to
+  12 in the latency table). This holds under contention too, because the
+  normalizer reads half 1 only when the round stage is free for the whole
+  result, and a result goes ahead of a waiting row in the egress register.
+
+A block that lands at ``F - 3`` therefore uses the new value when
+``W <= F - 4``. The two bounds are adjacent, so no block may use either pair,
+and the testbench checks each block against exactly one. ``W`` must be taken
+at the slice pin. Seen from the ring ports alone it is not exact, because the
+request crosses clocks on its way to the core. A core reset loses every block
+in flight, so it needs no rule of its own.
+
+Latency and size
+~~~~~~~~~~~~~~~~
+
+The latency stays at 12 cycles, and the latency table holds for both modes.
+The hash needs only the block index, the lane and the seed, which are all
+held from edge 9, and the offsets of later beats can be formed during the
+beats.
 
 The base revision already carries the block index to the normalizer, so the
 change stays inside the normalizer. The new logic adds about 8% to the

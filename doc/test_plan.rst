@@ -245,3 +245,54 @@ yet. They are listed here so that its testbench starts from them.
      - ``ROUND_MODE`` zero gives exactly the nearest-even results of the base
        revision for every run above.
      - base behaviour kept
+   * - lanes at the limit
+     - Stochastic mode, every lane of a block at ``2^(s+15) - 2^s`` for each
+       shift from 0 to 6 (C = 64 reaches shift 6), with seeds that give the
+       lanes every offset from 0 to ``2^s - 1``. Every lane must give 32,767
+       at shift s, and one lane a step above must raise the shift by one.
+     - shift rule in stochastic mode, row R2-3
+   * - exponent saturation with offsets
+     - Stochastic mode at exponents 247 to 255 with shifts up to 6, so that
+       ``E + s`` passes 255. The lanes take the offsets of shift ``255 - E``
+       (none at 255) and clamp, and the header and ``OVERFLOWS`` show the
+       overflow. Blocks whose stochastic shift is one above the nearest-even
+       shift overflow only in stochastic mode.
+     - exponent rule, overflow with shift ``255 - E``
+   * - most negative lane at its limit
+     - A lane at exactly ``-32,768 * 2^s`` for each shift from 0 to 6, with
+       a seed that gives it offset 0 and one that gives it the largest
+       offset, must give -32,768 at shift s. One less must raise the shift
+       by one.
+     - shift rule in stochastic mode
+   * - writes in flight
+     - ``ROUND_MODE`` and ``ROUND_SEED`` written on every slice in
+       mid-traffic, at C = 1 and C = 8, with the write placed so that first
+       result beats fall at ``W + 3`` and ``W + 4`` and around them. Each
+       block is checked against exactly one pair, the old one for
+       ``F <= W + 3`` and the new one for ``F >= W + 4``, with ``W`` taken at
+       the slice's ``cfg_write``. Mode and seed also come in separate
+       requests, so that blocks between them use the new mode with the old
+       seed.
+     - the rule for writes while blocks are in flight
+   * - resets with the mode set
+     - Mode and seed set on every slice, then a core reset, a ring reset and
+       both, each followed by a read in the first ring cycle after the
+       release (after a ring reset, a frame that starts at the fourth
+       ``ring_clk`` edge). A read answered with status ``00`` returns zero
+       from both registers after a core reset, and the first blocks round to
+       nearest even. After a ring reset alone the values read back and blocks
+       across the reset keep stochastic mode. Resets also cut a write of
+       ``ROUND_SEED``, which lands whole or not at all.
+     - register resets, as ``CONTRIB``
+   * - base runs
+     - Every run above on the final revision's RTL and reference model, with
+       ``ROUND_MODE`` left at zero, matches the base results bit for bit. The
+       ``errors`` run's check that ``ROUND_MODE`` and ``ROUND_SEED`` read zero
+       becomes a read back of 1 and of the written seed, and the model takes
+       the mode from then on.
+     - base behaviour kept, register read back
+   * - workload and latency in stochastic mode
+     - ``workload`` and ``latency`` repeated with the mode set on every slice
+       and drawn seeds. Throughput must stay at 64 elements a cycle at C = 8
+       and the worst uncontended latency at 12 cycles.
+     - throughput goal, latency unchanged
