@@ -100,6 +100,22 @@ $(SLICE)/reports/final.png: $(SLICE)/6_final.gds flow/lib/layout_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/layout_image.py --gds $< --out $@ --width 700 \
 	  --layer 30/0 '#c8c8c8' --layer 40/0 '#3060d0' --layer 50/0 '#d04040' --layer 60/0 '#30a050'
 
+# The placement with the cells coloured by unit and the macros outlined, for reading the floorplan.
+.PHONY: image-placement-slice image-placement-top
+image-placement-slice: $(SLICE)/images/placement.png
+$(SLICE)/images/placement.png: $(SLICE)/6_final.def flow/lib/placement_image.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/placement_image.py --def $< --out $@ --size 900 \
+	  --lef $(call slice_setting,$$tech_lef $$cell_lefs $$macro_lefs) \
+	  --unit 'accumulate pipeline' '#1f77b4' 'u_acc.*' \
+	  --unit 'register files' '#17becf' 'u_acc_ram*' \
+	  --unit 'normalizer' '#ff7f0e' 'u_norm.*' \
+	  --unit 'egress' '#2ca02c' 'u_egress.*' \
+	  --unit 'state and report counts' '#d62728' 'u_state.*' \
+	  --unit 'completion queue' '#9467bd' 'u_queue.*' \
+	  --unit 'registers' '#8c564b' 'u_regs.*' \
+	  --unit 'clock tree' '#e377c2' 'clkbuf* ram_clock_buffer*'
+
 # VIEWS
 # LEF and a timing model at each corner, for the top, from the routed slice.
 SLICE_VIEWS_DIR := $(SLICE)/views
