@@ -163,3 +163,166 @@ passed (16 of 16 items).
        input until it sees ``valid`` low, and runs of another length are
        discarded.
      - ``ring_reset``, released inside a frame. Run release-r1: passed.
+
+Rows R3-1 to R3-10 come from a review of the final revision's specification
+by a reviewer with no part in it, working only from the requirements, the
+specification and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R3-1
+     - The mode and seed were sampled when half 1 lands, but the latency
+       table said that with half 0 last "the two normalizer reads swap".
+       Read as a swap of order, a block sent half 0 last lands half 1 at
+       edge 8 and half 0 at 9, and a write at ``W = 8`` would give the old
+       value at ``F = 12 = W + 4``, where the rule at the slice pin says new.
+       About half of the blocks would be checked at the wrong edge.
+     - high
+     - The order never swaps. The normalizer always reads half 0 first and
+       half 1 second, because its read row is ``{slot, half}`` with the half
+       toggling from 0 after reset. Only the sources swap: with half 0 last,
+       half 0 comes from forwarding and half 1 from the macros, and half 1
+       lands at edge 9 for both orders. The latency table and the final
+       revision now say so.
+     - Test plan, section Final revision, "writes in flight, half 0 last".
+       Not run yet.
+   * - R3-2
+     - The text gave exactly three edges from the landing of half 1 to the
+       first beat at the pins, under contention too, because "a result goes
+       ahead of a waiting row". A two-beat row that starts at edge 10 against
+       a block landing at 9 would move beat 0 to 13, and a result that always
+       goes first would break the alternation of rows and results that the
+       interface specification requires.
+     - high
+     - The explanation was wrong, not the design. A waiting row holds back
+       the read of half 1, since the normalizer requests that read only
+       while the row buffer is empty, so the case cannot occur. A row that
+       arrives after the read starts only in a cycle with no result beat due
+       in it or the next, so its beats leave before the result's first beat
+       or after its last. The waiting row leaves before the next block's
+       half 1 is read, which keeps the alternation. A probe of the base RTL
+       over the ``latency``, ``dr_norm``, ``c1`` and ``workload`` runs
+       measured three edges for every block. The specification is reworded.
+     - Test plan, section Final revision, "writes while a row waits". Not
+       run yet.
+   * - R3-3
+     - Half 0's fit tests are registered when it lands, which under
+       contention can be cycles before half 1. A write of ``ROUND_MODE``
+       between the two landings, with 131,069 in half 0 and an offset of 3 at
+       shift 2, gives shift 2 with stochastic rounding, and the element
+       becomes 32,768, which wraps to -32,768.
+     - medium
+     - Each half registers both sets of fit flags, nearest even and
+       stochastic. The mode sampled at the landing of half 1 selects one set
+       from each half at the next edge, so the whole block uses one mode.
+       Stated in the specification, section Final revision.
+     - Test plan, section Final revision, "mode write between the halves".
+       Not run yet.
+   * - R3-4
+     - The rule for writes in flight was exact only at the slice's
+       ``cfg_write`` pin, which is internal at the top level, and the text
+       called it "not exact" at the ring ports without a bound. The
+       interface specification bounded the response only by 40
+       ``ring_clk`` cycles and carried neither the stochastic arithmetic nor
+       the rule, so about 100 results of each slice around a write had no
+       defined mode or seed at the ports.
+     - medium
+     - The interface specification, section Result arithmetic, now gives the
+       stochastic steps and the rule at the ports. Beat 0 at or before the
+       edge that samples the request's first word uses the old value, beat 0
+       four or more ``core_clk`` periods after the response's first word the
+       new one, and in between either, never a mix. The bounds need only two
+       orderings: the core writes after the whole request has arrived, and
+       the node answers only after the write, since its response waits for
+       the core's acknowledge, raised the edge after the slice samples
+       ``cfg_write``, to cross three synchronizer stages. The hash stays in
+       the specification, which keeps the exact rule at the slice pin.
+     - Test plan, section Final revision, "writes in flight at the ring
+       ports" and "writes in flight". Not run yet.
+   * - R3-5
+     - After a core reset alone, the node's copy of the reset clears 20 to
+       30 ns after the rise, while the core leaves reset within 3 ns. A write
+       of ``ROUND_MODE`` consumed in between is answered ``01`` with the core
+       already running, and no edge is given from which ``00`` is certain.
+     - medium
+     - No change to the base interface. It gives no such edge, and its rule
+       is that a request consumed while the core is in reset, or whose access
+       the reset cut short, is answered ``01`` and has no effect (section
+       Resets). The status tells the host whether the write was done, so the
+       mode of the first blocks is defined at the ports. The testbench
+       follows this rule. After a core reset it waits at least 12
+       ``core_clk`` edges after the release and then five ``ring_clk``
+       cycles before its first access, and requires status ``00``
+       (``core_reset`` and ``resets_min``). For an access cut by a core reset
+       it accepts ``00`` or ``01``. In the base RTL a request whose idle
+       cycle is sampled at the fourth ``ring_clk`` edge after ``core_rst_n``
+       rises, or later, is handed to the core.
+     - Test plan, section Final revision, "first write after a core reset"
+       and "resets with the mode set". Not run yet.
+   * - R3-6
+     - The utilization figures did not agree. The text started from 51.2%,
+       which appears nowhere else, and 260 um² over the 11,451.2 um² core
+       gives 53.3% or 53.5%, not 53.9%. The "near 55%" after repair could not
+       be checked.
+     - low
+     - Recomputed from the base slice's 50.5% of its 11,451.2 um² core, with
+       delay cells for hold: 5,783 um² placed, 4,098 um² of it standard
+       cells, 8% of those 328 um², 53.4% in all. The figures are marked as
+       estimates, and the 55% budget leaves about 190 um² for repair.
+     - Utilization check on the final revision's slice run. Not run yet.
+   * - R3-7
+     - The source of ``B[1:0]`` was not stated. The slot state was described
+       with the exponent and tag only, the slice has no index pin, and a
+       wrong source would change every offset.
+     - low
+     - The slot state keeps the low two index bits for each slot (``low``,
+       taken from ``xb_tag[1:0]`` at the claim), and the normalizer takes
+       them as ``meta_low`` into ``land_low`` at the landing of half 1. Named
+       in the specification, sections Slice and Final revision. They equal
+       the slice number, since slice ``s`` only receives blocks with
+       ``b[1:0] = s``.
+     - The header check of every run, passed in run release-r1 for the base
+       RTL. Test plan, section Final revision, "workload and latency in
+       stochastic mode", where a wrong index also changes the offsets. Not
+       run yet.
+   * - R3-8
+     - The shift rule read as if the largest offset were applied to the most
+       positive lane, beats were given as lanes ``8k`` to ``8k + 7``, and
+       "lane" meant an accumulator lane, a hash index and a normalizer lane.
+     - low
+     - Reworded. The fit test assumes the largest possible offset on the
+       largest sum and none on the smallest, beat ``k`` carries elements
+       ``k * NORM_LANES`` on, and the hash takes the element ``l``, 0 to 31.
+     - Test plan, section Final revision, "lanes at the limit" and "offsets
+       per lane". Not run yet.
+   * - R3-9
+     - With the reset seed of zero the offsets of element 0 form a ramp,
+       ``h = 9B`` for blocks 0 to 14, so at shift 1 that element rounds down
+       in 15 blocks in a row. The offsets also repeat in every chunk.
+     - low
+     - The hash is kept. The specification states the regular pattern of
+       seed zero and the repetition, and that the host writes a seed drawn
+       at random, nonzero, before it sets ``ROUND_MODE``, with a new one for
+       each collective.
+     - None needed, since it is a rule for the host. Test plan, section
+       Final revision, "workload and latency in stochastic mode" uses drawn
+       seeds. Not run yet.
+   * - R3-10
+     - "Every slice port is registered on both sides of the boundary"
+       contradicted the egress link, whose register in the slice drives the
+       engine's pins directly. The rule at the slice pin relies on the
+       second.
+     - low
+     - The specification, section Clocking, now exempts the egress link,
+       which matches the ``egr_*`` budget of 600 ps outside the slice. Beat
+       0 is then sampled at the same edge at both levels.
+     - Flat timing across the hierarchy in the final revision's sign-off,
+       and test plan, section Final revision, "writes in flight", which takes
+       beat 0 at the engine's egress pins. Not run yet.

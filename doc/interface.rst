@@ -219,6 +219,48 @@ For block ``b`` with exponent ``E`` and exact lane sums ``S[0..31]``
 4. Otherwise the result exponent is 255, lane ``i`` is ``rne(S[i], 255 - E)``
    clamped to -32,768 and 32,767, and the overflow bit is one.
 
+Stochastic rounding (final revision only)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the final revision a slice whose ``ROUND_MODE[0]`` is one rounds its
+blocks as follows, and with ``ROUND_MODE[0]`` zero the steps above apply
+unchanged. ``u`` is the offset of element ``i`` at the shift used, from 0 to
+``2^s - 1``, given by the hash of the block index, ``i`` and the slice's
+``ROUND_SEED`` in the specification, section Final revision. ``Smax`` and
+``Smin`` are the block's largest and most negative sums.
+
+1. The shift ``s`` is the smallest value in 0 to 8 for which
+   ``floor((Smax + 2^s - 1) / 2^s) <= 32,767`` and
+   ``floor(Smin / 2^s) >= -32,768``, and 8 if there is none.
+2. If ``E + s <= 255``, the result exponent is ``E + s``, element ``i`` is
+   ``floor((S[i] + u) / 2^s)`` and the overflow bit is zero.
+3. Otherwise the result exponent is 255, element ``i`` is
+   ``floor((S[i] + u) / 2^(255 - E))`` with ``u`` taken at shift
+   ``255 - E``, clamped to -32,768 and 32,767, and the overflow bit is one.
+
+A result uses one value of ``ROUND_MODE`` and one of ``ROUND_SEED`` for its
+shift and all 32 elements. For a write of either register, let ``R`` be the
+``ring_clk`` edge at which the request's first word is sampled at
+``ring_in``, and ``T`` the ``ring_clk`` edge at which the first word of its
+response is sampled at ``ring_out``. A write answered with status ``00`` is
+done in the core after ``R`` and before ``T``. Results of the written slice
+use the register's values as follows, by the time at which their beat 0 is
+sampled at the egress pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat 0 sampled
+     - value used
+   * - at or before ``R``
+     - old
+   * - after ``R`` and less than four ``core_clk`` periods after ``T``
+     - old or new
+   * - four ``core_clk`` periods or more after ``T``
+     - new
+
+If a ring reset loses the response, only the first row applies.
+
 Latency
 ~~~~~~~
 

@@ -43,14 +43,15 @@ Levels
      - ``nolina_rde``
      - 1
      - 2 x ``fakeram7_64x256``
-     - 17,000
+     - 47,200 in synthesis (the original estimate 17,000)
    * - slice
      - ``rde_slice``
      - 4, ``u_slice0`` to ``u_slice3``
      - 6 x ``fakeregfile_128x64`` each
      - 22,000 each
 
-The engine comes to about 105,000 placed cells and 26 SRAMs. The slice is
+With four placed slices and the top as synthesized, the engine comes to about
+135,000 cells and 26 SRAMs (the original estimate 105,000). The slice is
 hardened once and placed four times. Slice ``s`` serves the blocks with
 ``b[1:0] = s``, so consecutive blocks land on different slices.
 
@@ -61,6 +62,119 @@ repair, which synthesis does not show, so we size each level from its first
 placement and not from synthesis (the design review, row DR-8). This revision
 uses 8 lanes, whose placed slice lies nearest the planned 22,000 cells (the
 run record on the lane count). The full rate then holds from C = 2.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The original estimate put the top at 17,000 cells with 11,500 registers. In
+synthesis the top has 47,157 standard cells, 13,319 of them registers, in
+7,536.9 um², beside the two exponent tables and the four slices (47,163 cells
+with those counted). We plan the top at 47,200 cells in synthesis, the tables
+included.
+
+Each unit was synthesized alone with the top's settings, at 1.0 ns and with
+250 ps of the period left to the logic outside its ports. The ingress and the
+slot manager each have a free and a gated clock input, so they were built
+behind a root gate as in the top. Logic cells are all cells but registers,
+clock gates included. The area is that of synthesis, before the swap to scan
+flops.
+
+.. list-table:: Planned size of the top by unit
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - logic cells
+     - cells
+     - area
+   * - ingress, ``u_ingress0`` to ``u_ingress3``
+     - 7,732
+     - 5,324
+     - 13,056
+     - 2,902.5 um²
+   * - crossbar, ``u_crossbar``
+     - 1,312
+     - 6,054
+     - 7,366
+     - 1,084.1 um²
+   * - slot manager, ``u_slots``
+     - 1,420
+     - 10,144
+     - 11,564
+     - 1,537.0 um²
+   * - exponent unit, ``u_exp``
+     - 2,514
+     - 9,363
+     - 11,877
+     - 1,669.9 um²
+   * - exponent tables, 2 x ``fakeram7_64x256``
+     - 0
+     - 0
+     - 2
+     - 3,034.8 um²
+   * - ring node, ``u_ring_node``
+     - 238
+     - 465
+     - 703
+     - 110.0 um²
+   * - top registers, ``u_regs``
+     - 91
+     - 484
+     - 575
+     - 72.2 um²
+   * - 7 root clock gates and 4 reset synchronizers
+     - 12
+     - 23
+     - 35
+     - 6.3 um²
+   * - sum of the units, without the tables
+     - 13,319
+     - 31,857
+     - 45,176
+     - 7,382.1 um²
+   * - top synthesized whole, without the tables
+     - 13,319
+     - 33,838
+     - 47,157
+     - 7,536.9 um²
+
+The registers follow from the architecture.
+
+- Ingress, 1,933 a link. Six entries of 256 data and 14 header bits (1,620),
+  the capture register (272), and 41 bits of head, pointers, data select and
+  credits.
+- Slot manager, 1,420. A busy flag and a 4-bit tag for each of the 256 slots
+  (1,280), the claims of two cycles from the four links with their slots and
+  tags (104), the releases of one cycle (28) and the head state (8).
+- Exponent unit, 1,257 a table. The update operand, the one-row buffer and the
+  returned row of 256 bits each (768), a 7-bit report count for each of the 64
+  rows (448), and 41 bits of rows, flags and arbitration.
+- Crossbar, 1,312. Four output registers of 290 bits (1,160), the staged
+  grants, headers and exponents (120), the valid delays that hold the slice
+  gates open (8), and the arbiters with the row credits (24).
+
+The units alone come to 45,176 cells, 4% fewer than the top built whole. Most
+of the gap lies in the slot manager, whose four lookups start from the ingress
+head logic. In the top that logic arrives later than the 250 ps allowed alone,
+and the lookups are built faster and larger. With the units kept in place in
+the whole top, the slot manager takes 12,787 cells, the other units 119 more
+than the table together, and the top's connecting logic 63. Built flat, as the
+flow builds it, the top takes another 576 cells.
+
+Layout adds buffers and the clock tree to these cells. We carry them as an
+allowance beside the plan and not in it. In run release-r1 the routed top held
+78,690 standard cells without taps and fill, 31,533 more than synthesis. Among
+them were 391 clock tree buffers and 31,179 repair buffers, 21,173 of which the
+repair after global routing inserted. The standard-cell area rose from
+7,537 um² to 11,194 um², 976 um² of it from the swap to scan flops.
+
+The original estimate came within 14% on registers, but 17,000 cells for
+11,500 registers leave 5,500 cells for all the logic, under half a cell a
+register. The top needs 2.5 (33,838 logic cells), because most of its logic is
+wide selection that the estimate did not count. Each crossbar bus chooses among
+six sources for 290 bits, the slot manager reads and updates 256 flags and tags
+for four links at once, each exponent table forms 32 lane maxima and updates 64
+report counts, and each link selects one of six entries for its data.
 
 Clocks, modes and resets
 ------------------------
@@ -197,7 +311,7 @@ Slice
 
 - Input register on the bus, next to the south pins.
 - Slot state. A report count of 7 bits for each slot and half, and the block
-  exponent and tag for each slot.
+  exponent, tag and low two index bits for each slot.
 - Accumulate pipeline. The row address ``{slot, half}`` reads the six macros
   at once, one 384-bit row of 16 lanes of 24 bits. The read data is
   registered. The forwarding select picks the youngest of the three sums still
@@ -229,8 +343,10 @@ Pipeline and latency
 
 The table follows the last mantissa beat of a block from the ingress pins to
 the first result beat at the egress pins, without contention. Each line names
-what is registered at that edge. It assumes that the last beat is half 1. With
-half 0 last the two normalizer reads swap and the count is the same.
+what is registered at that edge. It assumes that the last beat is half 1.
+The normalizer always reads half 0 first and half 1 second, whatever order the
+halves arrived in. With half 0 last the two reads swap their sources, so half 0
+comes from forwarding and half 1 from the macros, and every edge is the same.
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +688,11 @@ drives 10 fF. Minimum delays are zero. Scan data on chains 0 to 7 has 500 ps
 in and out on ``core_clk``, and chain 8 has 4 ns on ``ring_clk``. The same
 budgets apply in ``shift``, where both periods are 10 ns.
 
-Every slice port is registered on both sides of the boundary. The slice's own
-constraints share each boundary path with the top as follows, counted from the
-mean clock arrival in the same way. Flat timing across the hierarchy checks
-the joined paths.
+Every slice port except the egress link is registered on both sides of the
+boundary. The slice's egress register drives the engine's egress pins
+directly, with no register in the top. The slice's own constraints share each
+boundary path with the top as follows, counted from the mean clock arrival in
+the same way. Flat timing across the hierarchy checks the joined paths.
 
 .. list-table::
    :header-rows: 1
@@ -793,11 +910,11 @@ its own sign-off configuration with the base limits and the frozen base named
 in it. It keeps the base outline, pins and macro placement, and a check
 compares the three with the base. It has not been built yet.
 
-In stochastic mode the normalizer adds an offset from 0 to ``2^s - 1`` to each
-lane sum and then rounds down, in place of rounding to nearest even. The
-offsets come from a hash of the block index, the lane and a seed, so the
-reference model reproduces every result exactly. The slice's pins do not
-change.
+In stochastic mode the normalizer adds an offset from 0 to ``2^s - 1`` to the
+sum of each element and then rounds down, in place of rounding to nearest
+even. The offsets come from a hash of the block index, the element and a
+seed, so the reference model reproduces every result exactly. The slice's
+pins do not change.
 
 Registers
 ~~~~~~~~~
@@ -838,6 +955,8 @@ Both registers are in the core domain and follow the reset rules of
 - A core reset, alone or together with a ring reset, clears both. Blocks
   after it round to nearest even until ``ROUND_MODE`` is written again, and
   the first read after it that is answered with status ``00`` returns zero.
+  A write that the node answers with status ``01`` has no effect, so the
+  status tells the host whether the first blocks round stochastically.
 - A ring reset alone leaves both as they are. Blocks in the engine keep the
   mode and seed that were set, and the first frame that the node receives
   after the release reads back the values written before the reset.
@@ -847,15 +966,24 @@ Both registers are in the core domain and follow the reset rules of
 Offsets
 ~~~~~~~
 
-The hash takes the block index ``B`` and the lane ``l`` of each element.
-``B`` is the 11-bit index that the result header carries in ``[10:0]``, which
-the normalizer forms as ``{tag[2:0], slot, b[1:0]}``. ``l`` is the element's
-position in the block, 0 to 31, so result beat ``k`` carries lanes ``8k`` to
-``8k + 7``. All values in the hash are 16-bit unsigned, additions drop the
-carry out of bit 15, shifts are logical and drop the bits above bit 15, and
-``^`` is XOR. The two additions carry the mixing. A hash of XORs and shifts
-alone would be linear, and its offsets would then depend on only eight bits of
-the seed.
+The hash takes the block index ``B`` and the element ``l``. ``B`` is the
+11-bit index that the result header carries in ``[10:0]``. The normalizer
+forms it as ``{tag[2:0], slot, low}`` from the block data that the slice's
+slot state keeps for each slot. At the claim, the slot state stores the
+beat's exponent, its tag ``{p, b[10:8]}`` and its low index bits ``low``,
+taken from ``xb_tag[1:0]`` through the input register. The normalizer reads
+them as ``meta_tag`` and ``meta_low`` and takes them into ``land_tag`` and
+``land_low`` at the landing of half 1, with the slot. The slice has no pin for
+its own number, so it keeps these bits, and they equal the slice number
+because slice ``s`` only receives blocks with ``b[1:0] = s``.
+
+``l`` is the element's position in the block, 0 to 31, as in the interface
+specification, section Data and numbering, so result beat ``k`` carries
+elements ``k * NORM_LANES`` to ``k * NORM_LANES + NORM_LANES - 1``. All
+values in the hash are 16-bit unsigned, additions drop the carry out of bit
+15, shifts are logical and drop the bits above bit 15, and ``^`` is XOR. The
+two additions carry the mixing. A hash of XORs and shifts alone would be
+linear, and its offsets would then depend on only eight bits of the seed.
 
 .. code-block:: text
 
@@ -866,8 +994,8 @@ the seed.
    t3 = t2 + (t2 << 3)
    h  = t3[15:8] ^ t3[7:0]
 
-The offset ``u`` of a lane at shift ``s`` is the top ``s`` bits of the 8-bit
-``h``.
+The offset ``u`` of an element at shift ``s`` is the top ``s`` bits of the
+8-bit ``h``.
 
 .. list-table::
    :header-rows: 1
@@ -879,25 +1007,33 @@ The offset ``u`` of a lane at shift ``s`` is the top ``s`` bits of the 8-bit
    * - 1 to 8
      - ``u = h >> (8 - s)``, that is ``h[7:8-s]``, from 0 to ``2^s - 1``
 
-For example, block 5, lane 3 and seed zero give ``t3 = 0xD9DD`` and
-``h = 0x04``, and block 2,047, lane 31 and seed ``0xDEADBEEF`` give
+For example, block 5, element 3 and seed zero give ``t3 = 0xD9DD`` and
+``h = 0x04``, and block 2,047, element 31 and seed ``0xDEADBEEF`` give
 ``t3 = 0x1B92`` and ``h = 0x89``, an offset of 4 at shift 3.
+
+For any seed the hash is a bijection of ``k``, so each value of ``h`` comes
+from exactly 256 values of ``k``. ``k`` holds no chunk bits, so with one
+seed the offsets repeat in every chunk. The reset seed of zero gives a regular
+pattern. At element 0 it gives ``h = 9B`` for blocks 0 to 14 (0, 9, 18 and on
+to 126), so at shift 1 that element rounds down in 15 blocks in a row. The
+host should therefore write a seed drawn at random, nonzero, to
+``ROUND_SEED`` before it sets ``ROUND_MODE``, and a new one for each
+collective.
 
 Shift and rounding
 ~~~~~~~~~~~~~~~~~~
 
-With ``ROUND_MODE`` zero the shift, exponent and lanes are those of the
+With ``ROUND_MODE`` zero the shift, exponent and elements are those of the
 interface specification, section Result arithmetic, and every result equals
-the base revision's bit for bit.
+the base revision's bit for bit. The stochastic rule is given in the same
+section, under Stochastic rounding. This section describes how the normalizer
+meets it.
 
-In stochastic mode the shift must hold every lane in 16 bits whatever its own
-offset. It is the smallest ``s`` from 0 to 8 for which
-``floor((Smax + 2^s - 1) / 2^s) <= 32,767`` and
-``floor(Smin / 2^s) >= -32,768``, where ``Smax`` and ``Smin`` are the
-block's largest and smallest lane sums, and 8 if there is none. The largest
-offset is applied to the most positive lane and no offset to the most
-negative one. Lane by lane, shift ``s`` holds a sum ``S`` with
-``-2^(s+15) <= S <= 2^(s+15) - 2^s``.
+The stochastic shift must hold every element in 16 bits whatever its own
+offset. The fit test therefore assumes the largest possible offset,
+``2^s - 1``, on the largest sum and none on the smallest. For each element,
+shift ``s`` then holds a sum ``S`` with ``-2^(s+15) <= S <= 2^(s+15) - 2^s``,
+and these are the limits of the stochastic fit flags.
 
 .. list-table::
    :header-rows: 1
@@ -933,45 +1069,45 @@ negative one. Lane by lane, shift ``s`` holds a sum ``S`` with
      - 8,388,352
      - -8,388,608
 
-The nearest-even choice is not enough (the design review, row R2-3). Lane
-sums of 131,069 at C = 8 give s = 2 under nearest even, since 32,767.25
-rounds to 32,767, but an offset of 3 lifts such a lane to
-``floor(131,072 / 4) = 32,768``. The rule above picks s = 3, because 131,069
-lies above 131,068. The stochastic shift is never below the nearest-even shift
-and at most one above it. Since C is at most 64, sums stay within shift 6.
+The nearest-even choice is not enough (the design review, row R2-3). Sums of
+131,069 at C = 8 give s = 2 under nearest even, since 32,767.25 rounds to
+32,767, but an offset of 3 lifts such an element to
+``floor(131,072 / 4) = 32,768``. The stochastic limits pick s = 3, because
+131,069 lies above 131,068. The stochastic shift is never below the
+nearest-even shift and at most one above it. Since C is at most 64, sums stay
+within shift 6.
 
-The exponent rule is unchanged. If ``E + s <= 255`` the result exponent is
-``E + s`` and the overflow bit is zero. Otherwise the shift used is
-``255 - E``, the result exponent is 255, the overflow bit is set and
-``OVERFLOWS`` counts the result. Because the stochastic shift can be one above
+Each half registers two sets of fit flags when it lands, one against the
+nearest-even limits and one against the stochastic limits above. At the next
+edge after half 1 lands, the mode sampled with that half selects one set from
+each half, and the two are combined into the shift. Half 0 may land many
+cycles before half 1 under contention, and the mode may change in between, so
+its flags cannot be made under one mode alone. The fit flags do not depend on
+the seed.
+
+The exponent rule is unchanged. Because the stochastic shift can be one above
 the nearest-even shift, a block near exponent 255 can overflow in stochastic
-mode and not in nearest even.
-
-Lane ``l``, with sum ``S`` and the shift used ``s``, becomes
-
-.. code-block:: text
-
-   result = clamp16(floor((S + u) / 2^s))
-
-where ``u`` is the lane's offset at that same shift, also in overflow at
-``255 - E`` (``u`` is zero at E = 255), and ``clamp16`` limits the value to
--32,768 and 32,767. The clamp acts only in overflow. Without overflow every
-result lies between ``floor(S / 2^s)`` and ``ceil(S / 2^s)``.
+mode and not in nearest even. In overflow the shift used is ``255 - E``, and
+the offsets are taken at that shift (``u`` is zero at E = 255). The clamp to
+16 bits acts only in overflow. Without overflow every result lies between
+``floor(S / 2^s)`` and ``ceil(S / 2^s)``.
 
 Writes while blocks are in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The normalizer samples ``ROUND_MODE`` and ``ROUND_SEED`` once for each block,
-at the edge at which the block's half 1 lands in the normalizer register
-(edge 9 in section Pipeline and latency). The enable is the one that takes
-the block's exponent, tag and slot. The block then uses that pair for its
-shift and all 32 lanes, never a mix of old and new values. Both registers are
-sampled at the same edge, so a block that falls between a write of
-``ROUND_MODE`` and a later write of ``ROUND_SEED`` uses the new mode with the
-old seed.
+at the edge at which the block's half 1 lands in the normalizer register.
+Half 1 is always the normalizer's second read of the block, whatever order
+the halves arrived in, so this is edge 9 in section Pipeline and latency for
+both orders. The enable is the one that takes the block's exponent, tag, low
+index bits and slot. The block uses the sampled mode to select its fit flags
+and the sampled pair for all 32 elements, never a mix of old and new values.
+Both registers are sampled at the same edge, so a block that falls between a
+write of ``ROUND_MODE`` and a later write of ``ROUND_SEED`` uses the new mode
+with the old seed.
 
-At the pins this becomes a rule in whole cycles. Let ``W`` be the
-``core_clk`` edge at which the slice samples ``cfg_write`` high for the
+At the slice pins this becomes an exact rule in whole cycles. Let ``W`` be
+the ``core_clk`` edge at which the slice samples ``cfg_write`` high for the
 register, and ``F`` the edge at which the block's first result beat (beat
 index 0) is sampled at the egress pins. The slice's egress register drives
 the engine's egress pins directly, so ``F`` is the same at both levels.
@@ -989,33 +1125,89 @@ the engine's egress pins directly, so ``F`` is the same at both levels.
 The bounds come from two fixed distances.
 
 - The register holds the new value from edge ``W`` on, as ``CONTRIB`` does.
-  A block that lands at ``W`` still samples the old value, and one that lands
-  at ``W + 1`` or later samples the new one.
+  A block whose half 1 lands at ``W`` still samples the old value, and one
+  that lands at ``W + 1`` or later samples the new one.
 - From the landing of half 1 to the first beat at the pins takes exactly
   three edges: the shift is chosen at the next edge, the egress register is
   loaded at the one after, and the beat is sampled at the third (edges 9 to
-  12 in the latency table). This holds under contention too, because the
-  normalizer reads half 1 only when the round stage is free for the whole
-  result, and a result goes ahead of a waiting row in the egress register.
+  12 in the latency table).
+
+The second distance also holds under contention, because a waiting row of
+maxima holds back the read of half 1. The normalizer issues that read only
+while the row buffer is empty and the round stage is free for the whole
+result. A row that reaches the buffer after the read starts only in a cycle
+in which no result beat is due in that cycle or the next. Its two beats then
+leave before the result's first beat is loaded, or the row waits until the
+result has left. From the landing of half 1 the egress register is free for
+the whole result. A waiting row leaves before the next block's half 1 is
+read, so rows and results alternate as the interface specification requires
+(section Egress links).
 
 A block that lands at ``F - 3`` therefore uses the new value when
-``W <= F - 4``. The two bounds are adjacent, so no block may use either pair,
-and the testbench checks each block against exactly one. ``W`` must be taken
-at the slice pin. Seen from the ring ports alone it is not exact, because the
-request crosses clocks on its way to the core. A core reset loses every block
-in flight, so it needs no rule of its own.
+``W <= F - 4``. The two bounds are adjacent, so no block may use either
+value, and the testbench checks each block against exactly one. ``W`` is
+internal to the engine, so a testbench of the engine takes it from the
+slice's ``cfg_write`` pin.
+
+Seen from the ring ports, the write is known only to lie between its request
+and its response, because the request crosses clocks on its way to the core
+and the acknowledge crosses back. Let ``R`` be the ``ring_clk`` edge at which
+the request's first word is sampled at ``ring_in``, and ``T`` the
+``ring_clk`` edge at which the first word of its response is sampled at
+``ring_out``. The rule at the ports, which the interface specification gives
+in section Result arithmetic, follows from two orderings.
+
+- The core starts the access only after the whole request has arrived, so
+  ``W`` lies after ``R``. A block with ``F`` at or before ``R`` has
+  ``F < W`` and uses the old value.
+- The node sends the response only after the core has performed the write.
+  The slice samples ``cfg_write`` at ``W``, the core raises its acknowledge
+  at ``W + 1``, and the node builds the response only after that
+  acknowledge has passed the three-stage synchronizer into the ring domain.
+  ``W`` therefore lies before ``T``, and a block with ``F`` four or more
+  ``core_clk`` periods after ``T`` has ``F >= W + 4`` and uses the new
+  value.
+
+A block between the two bounds uses either value, but one value for the
+whole block. If a ring reset loses the response, only the first bound
+applies. A core reset loses every block in flight, so it needs no rule of its
+own.
 
 Latency and size
 ~~~~~~~~~~~~~~~~
 
 The latency stays at 12 cycles, and the latency table holds for both modes.
-The hash needs only the block index, the lane and the seed, which are all
+The hash needs only the block index, the element and the seed, which are all
 held from edge 9, and the offsets of later beats can be formed during the
-beats.
+beats. The hash is computed while the shift is chosen, so the latency table
+is unchanged.
 
 The base revision already carries the block index to the normalizer, so the
-change stays inside the normalizer. The new logic adds about 8% to the
-slice's 3,300 um² of standard cells, about 260 um², which raises utilization
-from 51.2% to 53.9%. Repair of the longer normalizer paths brings the estimate
-near 55%. The hash is computed while the shift is chosen, so the latency table
-is unchanged.
+change stays inside the normalizer. We estimate the new logic, with the
+second set of fit flags, at about 8% of the slice's placed standard-cell
+area. The base slice placed at 50.5% of its 11,451.2 um² core
+(101.952 x 112.32 um inside the 104.112 x 114.48 um outline), with the delay
+cells used for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - placed area, base
+     - 0.505 x 11,451.2
+     - 5,783 um²
+   * - standard cells with taps, base
+     - 5,783 - 1,685 (macros)
+     - 4,098 um²
+   * - new logic (estimate)
+     - 0.08 x 4,098
+     - 328 um²
+   * - utilization, final revision (estimate)
+     - (5,783 + 328) / 11,451.2
+     - 53.4%
+
+The budget of 55% leaves about 190 um² for the repair of the longer
+normalizer paths. These figures are estimates. The measured figure will come
+from the utilization check on the final revision's slice run.

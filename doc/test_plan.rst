@@ -274,6 +274,45 @@ yet. They are listed here so that its testbench starts from them.
        requests, so that blocks between them use the new mode with the old
        seed.
      - the rule for writes while blocks are in flight
+   * - writes in flight, half 0 last
+     - Blocks at C = 1 and C = 8 whose last beat is half 0, with a write of
+       ``ROUND_MODE`` and, in other blocks, of ``ROUND_SEED`` at
+       ``W = F - 4`` and at ``W = F - 3``. The first must use the new value
+       and the second the old one, as for blocks sent half 1 last.
+     - rows R3-1 and R3-4
+   * - writes while a row waits
+     - A row of maxima sent so that it reaches the slice's row buffer in each
+       cycle from four cycles before to two cycles after a block's half 1
+       lands (the landing taken from the slice by probe), with a write at
+       ``W = F - 4`` and at ``W = F - 3``. Every block follows the rule of
+       ``W``, so beat 0 leaves exactly three edges after the landing, and a
+       row that waits leaves before the next result of its slice.
+     - row R3-2
+   * - mode write between the halves
+     - At C = 8, element 1 of half 0 sums to 131,069 and half 1 stays small,
+       with a seed that gives element 1 the offset 3 at shift 2.
+       Half 1's read is held back, by a waiting row or by beats on the read
+       port, so that half 0 lands cycles before half 1, and a write of
+       ``ROUND_MODE`` falls between the two landings, from nearest even to
+       stochastic and back. The block must match the model in the mode
+       sampled with half 1: shift 3 and 16,383 or 16,384 in stochastic mode,
+       shift 2 and 32,767 in nearest even, never the wrapped -32,768.
+     - row R3-3
+   * - writes in flight at the ring ports
+     - The ``writes in flight`` traffic checked at the ports only. A block
+       whose beat 0 is sampled at or before the request's first word must
+       use the old value, one sampled four or more ``core_clk`` periods after
+       the response's first word the new one, and one in between must match
+       the model under the old or the new value for all 32 elements and the
+       header.
+     - row R3-4, the rule at the ports
+   * - first write after a core reset
+     - After a core reset, a write of ``ROUND_MODE`` as the first request,
+       with its first word in each ring cycle from the release to the tenth.
+       A write answered ``01`` has no effect, and the first blocks round to
+       nearest even. A write answered ``00`` makes them round
+       stochastically. A read back agrees with the status in every case.
+     - row R3-5, status ``01`` after a core reset
    * - resets with the mode set
      - Mode and seed set on every slice, then a core reset, a ring reset and
        both, each followed by a read in the first ring cycle after the
