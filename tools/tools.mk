@@ -12,3 +12,7 @@ EQUIVALENCE = tools/eqcheck/run.sh
 
 # SIMULATION
 SIMULATOR = poppy sim
+
+# HOOKS
+# The layout tool's own settings for each level, which the stage scripts source when given.
+TOP_HOOK := tools/hooks/nolina_rde.tcl
