@@ -25,6 +25,8 @@ proc open_stage {{corners slow}} {
   read_db $::env(FLOW_IN)
   read_liberties $corners
   read_constraints
+  # Settings that OpenROAD's commands cannot give stand in the layout tool's own file.
+  if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} { source $::env(FLOW_HOOK) }
 }
 
 # Cells added by a stage join the supply nets by the rules that the grid stage stored.

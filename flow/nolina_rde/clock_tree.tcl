@@ -76,7 +76,6 @@ set trunk_buffer [lindex $clock_buffers end]
 set tap_buffer [lindex $clock_buffers 1]
 set left [expr {[um [$core xMin]] + 1.0}]
 set trunk [add_clock_buffer clock_trunk_west $trunk_buffer $port_net $left $port_y]
-set trunk [add_clock_buffer clock_trunk_middle $trunk_buffer $trunk [expr {($left + $central_x) / 2}] $channel_y]
 set trunk [add_clock_buffer clock_trunk_corner $trunk_buffer $trunk $central_x $channel_y]
 set hub [add_clock_buffer clock_hub $trunk_buffer $trunk $central_x $hub_y]
 
@@ -106,6 +105,24 @@ set_dont_touch [get_cells [lsearch -all -inline -not $trunk_cells clock_strip_ro
 set_dont_touch [get_nets [concat [lsearch -all -inline -not $trunk_nets clock_strip_root_out] \
   [lmap gate [dict values $slice_gates] { [[$gate findITerm GCLK] getNet] getName }]]]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# The tree builder puts a root buffer of its own between the port and the trunk's first buffer,
+# which added 38 ps to every register. It is taken out again.
+set trunk_input [[$block findInst clock_trunk_west] findITerm A]
+set root_net [$trunk_input getNet]
+if {[$root_net getName] ne [$port_net getName]} {
+  set root [[$root_net getFirstOutput] getInst]
+  if {[llength [$root_net getITerms]] != 2 || [[[$root findITerm A] getNet] getName] ne [$port_net getName]} {
+    error "the trunk is fed by [$root getName], which is not a lone buffer on the clock port"
+  }
+  unset_dont_touch [get_cells clock_trunk_west]
+  $trunk_input disconnect
+  $trunk_input connect $port_net
+  set_dont_touch [get_cells clock_trunk_west]
+  puts "removed the root buffer [$root getName] ahead of the trunk"
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_net
+}
 
 # TABLE BRANCH
 # A root buffer beside the tables' gate feeds one buffer at each table's clock pin, so the tables

@@ -36,12 +36,12 @@ $(TOP_NETLIST): $(TOP)/synth.key
 # $(call top_stage,STAGE,SCRIPT,INPUT,MORE_FILES)
 define top_stage
 $(TOP)/$(1).key: FORCE $(TOP_VIEWS)
-	@$$(call update_key,flow/lib/common.tcl $(2) $(4) $(TOP_LEVEL),)
+	@$$(call update_key,flow/lib/common.tcl $(2) $(4) $(TOP_LEVEL) $(TOP_HOOK),)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).key $(3)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	export FLOW_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_IN=$(3) FLOW_OUT=$$@ \
-	  FLOW_REPORTS=$(TOP)/reports FLOW_NETLIST=$(3); \
+	  FLOW_REPORTS=$(TOP)/reports FLOW_NETLIST=$(3) FLOW_HOOK=$(TOP_HOOK); \
 	  $$(LAYOUT) $$(LAYOUT_LOG) $(TOP)/logs/$(1).log $(2) > /dev/null \
 	  || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
 	@test -s $$@
@@ -96,6 +96,21 @@ $(TOP)/6_final.gds: $(TOP)/gds.key $(TOP)/6_final.def
 $(TOP)/reports/final.png: $(TOP)/6_final.gds flow/lib/layout_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/layout_image.py --gds $< --out $@ --width 700 \
 	  --layer 40/0 '#3060d0' --layer 50/0 '#d04040' --layer 60/0 '#30a050' --layer 70/0 '#b0b000'
+
+# The placement with the cells coloured by unit; the slices are drawn as blocks.
+image-placement-top: $(TOP)/images/placement.png
+$(TOP)/images/placement.png: $(TOP)/6_final.def $(SLICE_VIEWS)/rde_slice.lef flow/lib/placement_image.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/placement_image.py --def $< --out $@ --size 1200 \
+	  --lef $(call top_setting,$$tech_lef $$cell_lefs $$macro_lefs) \
+	  --unit 'slices and their repeaters' '#17becf' 'u_slice*' \
+	  --unit 'ingress links' '#1f77b4' 'u_ingress*' \
+	  --unit 'crossbar' '#ff7f0e' 'u_crossbar.*' \
+	  --unit 'slot manager' '#2ca02c' 'u_slots.*' \
+	  --unit 'exponent unit and tables' '#d62728' 'u_exp.* u_exp_table*' \
+	  --unit 'register ring node' '#9467bd' 'u_ring_node.*' \
+	  --unit 'registers' '#8c564b' 'u_regs.*' \
+	  --unit 'clock and reset' '#e377c2' 'u_sync_* u_gate_* clock_* clkbuf*'
 
 # CHECKS
 # The constraints and supplies in both modes on the stitched design, then the floorplan and
