@@ -184,6 +184,7 @@ check-floorplan-slice: $(SLICE)/4_1_clock_tree.odb
 	@grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
+-include flow/match.mk
 -include tools/checks.mk
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice

@@ -96,3 +96,74 @@ Notes
   the specification sets, and goes on for 2,800 core cycles after the release.
   At the slice it starts two edges after ``rst_n`` falls and goes on for 2,000
   cycles after the release.
+
+Final revision against the base
+-------------------------------
+
+The final revision is built as an ECO of the base and must keep the base's
+outline, pins and macro placement at both levels, so that the chip can take
+either revision. ``make match-check`` compares each level's final DEF with the
+base's, ``build/rde_slice_final/6_final.def`` with ``build/rde_slice/6_final.def``
+and ``build/nolina_rde_final/6_final.def`` with ``build/nolina_rde/6_final.def``.
+The script ``scripts/match_check.py`` reads only the units, the die area, the
+rows, the components and the pins of each DEF. It prints one line for each
+category below with the count compared and the first five mismatches, then
+``MATCH PASS`` or ``MATCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - category
+     - compared
+   * - outline
+     - the die area, the core area as the rows' extent, and the rows' sites
+   * - pins
+     - every pin by name, with its direction, its layers, its location and
+       orientation, its shapes placed on the die and the die edge they touch.
+       A pin added or missing is a mismatch.
+   * - macros
+     - every component whose master is a register file or an SRAM
+       (``fakeregfile_*``, ``fakeram7_*``), and at the top also ``rde_slice``,
+       with its master, location and orientation
+
+The check fails on any mismatch. It also fails when it cannot judge, that is
+on a missing file, a file cut short, a statement or pin field it cannot read, a
+section whose entries do not match its count, or a base without pins or
+macros.
+
+``make match-check-bad`` writes two copies of the base slice's DEF under
+``build/match/bad``, runs the check on each and passes only when the base
+against itself passes and each copy fails on its own category alone. On the
+base slice's routed DEF the check printed the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final DEF
+     - change
+     - line of the check
+   * - the base itself
+     - none
+     - ``MATCH PASS``, with 3 outline items, 543 pins and 6 macros compared
+   * - ``pin_moved.def``
+     - pin ``busy`` moved one M5 track (0.048 um) east
+     - ``pins: 543 compared (...), 1 mismatch: busy location (58.092 0.042) N
+       -> (58.14 0.042) N, shape``
+   * - ``macro_turned.def``
+     - ``u_acc_ram0.u_macro`` turned from FN to N
+     - ``macros: 6 compared (...), 1 mismatch: u_acc_ram0.u_macro orientation
+       FN -> N``
+
+Notes on the match check:
+
+- The DEF does not state the core area, so we take it from the rows. It runs
+  from the lowest to the highest row origin and from the leftmost row origin
+  to the farthest row end. The row height is in the LEF, which the check does
+  not read, so a change of height shows only through the site's name.
+- Coordinates are compared in microns, so DEFs written with different units
+  still match.
+- The macro status (FIXED, FIRM or PLACED) is printed for both revisions but
+  not compared.
+- Nets, routing, blockages, the power grid beyond the supply pins, the
+  standard cells and the pins' net and use are not compared, nor is the
+  slice's LEF abstract.
