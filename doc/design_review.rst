@@ -304,7 +304,7 @@ specification and the interface specification.
        per lane". Not run yet.
    * - R3-9
      - With the reset seed of zero the offsets of element 0 form a ramp,
-       ``h = 9B`` for blocks 0 to 14, so at shift 1 that element rounds down
+       ``h = 9 * B`` for blocks 0 to 14, so at shift 1 that element rounds down
        in 15 blocks in a row. The offsets also repeat in every chunk.
      - low
      - The hash is kept. The specification states the regular pattern of

@@ -1014,7 +1014,7 @@ For example, block 5, element 3 and seed zero give ``t3 = 0xD9DD`` and
 For any seed the hash is a bijection of ``k``, so each value of ``h`` comes
 from exactly 256 values of ``k``. ``k`` holds no chunk bits, so with one
 seed the offsets repeat in every chunk. The reset seed of zero gives a regular
-pattern. At element 0 it gives ``h = 9B`` for blocks 0 to 14 (0, 9, 18 and on
+pattern. At element 0 it gives ``h = 9 * B`` for blocks 0 to 14 (0, 9, 18 and on
 to 126), so at shift 1 that element rounds down in 15 blocks in a row. The
 host should therefore write a seed drawn at random, nonzero, to
 ``ROUND_SEED`` before it sets ``ROUND_MODE``, and a new one for each
