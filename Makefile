@@ -185,6 +185,7 @@ check-floorplan-slice: $(SLICE)/4_1_clock_tree.odb
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
 -include flow/match.mk
+-include flow/handoff.mk
 -include tools/checks.mk
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice

@@ -1,12 +1,13 @@
 Nolina-RDE integration notes
 ============================
 
-Nolina-RDE is one gradient reduction engine, a hard block of about
-216 x 284 um in the ASAP7 kit. A switch carries two of them, one for each
-group of 32 ports, and each is placed and connected on its own. These notes
-give what the block needs from the chip around it and what it assumes of its
-surroundings. Ports, protocols and registers are given in the interface
-specification, and the layout in the specification.
+Nolina-RDE is one gradient reduction engine, a hard block of
+232.224 x 346.96 um in the ASAP7 kit (the outline frozen at run top-r5). A
+switch carries two of them, one for each group of 32 ports, and each is placed
+and connected on its own. These notes give what the block needs from the chip
+around it and what it assumes of its surroundings. Ports, protocols and
+registers are given in the interface specification, and the layout in the
+specification.
 
 Clocks
 ------
@@ -35,8 +36,8 @@ The port budgets below are counted from the mean arrival of the clock at the
 block's port registers, not from its clock pin. The chip's clock tree must
 therefore drive ``core_clk`` early by the block's insertion delay, so that the
 block's port registers are clocked with the logic on the other side of each
-link. The Liberty views carry the insertion delay in their arcs, and the top's
-clock tree run will give its figure.
+link. The engine has no timing view of its own yet (section Hand-off views),
+so its insertion delay is to be read from the top's clock tree run.
 
 Resets
 ------
@@ -212,28 +213,160 @@ the mean clock arrival at the port registers.
 Hand-off views
 --------------
 
-The block's Makefile builds every view from a clean checkout. Both revisions
-are delivered. The final revision, with stochastic rounding, keeps the base
-revision's outline, pins and macro placement, so the chip can take either, and
-a check that compares the three is delivered with it.
+Both revisions are delivered. ``make handoff-base`` gathers the base
+revision's views into ``build/handoff/base``, and ``make handoff-final`` the
+final revision's into ``build/handoff/final``, under the same file names. The
+final revision, with stochastic rounding, keeps the base revision's outline,
+pins and macro placement (the specification, section Final revision), so the
+chip can take either.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the whole block, slices and macros merged
-   * - LEF
-     - the top's abstract, and the slice's abstract
-   * - Liberty
-     - the top, one view for each corner (SS, TT, FF)
-   * - netlist
-     - gate-level Verilog of the top and the slice
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - one set for each mode (``func`` and ``shift``)
+   * - file
+     - view
+     - use
+   * - ``nolina_rde.gds``
+     - the routed engine, with the four slices' layout and the kit's cells
+       merged in
+     - the chip's layout, DRC and LVS
+   * - ``rde_slice.gds``
+     - the routed slice alone
+     - checks of the slice, which the engine's GDS already holds
+   * - ``rde_slice.lef``
+     - abstract of the slice
+     - the outline, pins and blockages by which the top places the slices
+   * - ``rde_slice_SS.lib``, ``rde_slice_TT.lib``, ``rde_slice_FF.lib``
+     - timing models of the slice, one for each corner
+     - timing of the top with the slices as blocks
+   * - ``nolina_rde.v``
+     - gate-level netlist of the routed engine with its nine scan chains, the
+       slices as instances of ``rde_slice``
+     - flat timing, gate-level simulation, LVS and test patterns
+   * - ``rde_slice.v``
+     - gate-level netlist of the routed slice with its two scan chains
+     - linked under each of ``u_slice0`` to ``u_slice3``
+   * - ``nolina_rde_SS.spef``, ``nolina_rde_TT.spef``, ``nolina_rde_FF.spef``
+     - parasitics of the engine's own nets, one file for each corner
+     - timing of the engine
+   * - ``rde_slice_SS.spef``, ``rde_slice_TT.spef``, ``rde_slice_FF.spef``
+     - parasitics of the slice's nets, one file for each corner
+     - read under each slice instance for flat timing
+   * - ``nolina_rde_func.sdc``, ``nolina_rde_shift.sdc``
+     - the engine's constraints in each mode
+     - timing of the engine in functional operation and in scan shift
+   * - ``rde_slice_func.sdc``, ``rde_slice_shift.sdc``
+     - the slice's constraints in each mode, with its port budgets
+     - timing of the slice alone
 
-The SRAM views are typical only. Timing and power figures that rest on them
-are estimates, and the constraints derate the SRAMs by 10% rather than 5%.
+A few properties of these files matter to the chip.
+
+- The SRAMs have no layout in the kit and stay empty black boxes in both GDS
+  files.
+- The netlists leave out taps and fill cells and carry no supply connections.
+- The kit has one set of extraction rules, which serves every corner. Each
+  corner is extracted in a session of its own with that corner's Liberty, and
+  the three SPEF files of a level differ only in a few coupling values.
+- The engine's SPEF is extracted from the routed top when the views are
+  gathered, and it stops at the slices' pins. The slices' own nets come from
+  their SPEF, read once under each slice instance.
+- The constraint files are Tcl for the timer. They take the mean clock arrival
+  at the port registers from a procedure of the sign-off command, which must
+  be loaded before they are read.
+
+The engine's own abstract and timing models are not among the views yet. The
+chip needs both to place the engine and to time it as a block.
+
+Estimates
+---------
+
+The kit's register file ``fakeregfile_128x64`` and table ``fakeram7_64x256``
+come with a typical Liberty view only. The flow of each level reads that view
+at SS and FF as well, and the constraints derate the SRAM instances by 10%
+rather than 5%. The sign-off configuration gives the register file the same
+typical view, and sign-off requires the wider derate on every instance that
+has no other. The top is in addition placed with the slices as their abstract and
+timed with them as their timing models.
+
+The figures below rest on these views and are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - rests on
+   * - slice setup at SS and hold at FF, routed
+     - +30.5 ps, +3.6 ps
+     - release-r1
+     - the typical register-file view at SS and FF
+   * - top setup at SS and hold at FF, routed
+     - +57.3 ps, +3.6 ps
+     - release-r1
+     - the slices' timing models and the typical table view
+   * - flat timing across the hierarchy
+     - +29.9 ps on every path but the doubly driven ``scan_out[7]`` net
+     - release-r1
+     - the typical SRAM views at SS and FF
+   * - insertion delay of the slice's clock tree
+     - 177 ps at SS, 108 ps at FF
+     - slice-r4
+     - the slice's timing models
+
+The top's slack leaves out the paths inside the slices, which only the flat
+timing sees. The engine's parasitics are extracted with the slices as their
+abstract, which holds no wiring, so the parasitics of the nets that cross the
+slices on M7 are estimates as well.
+
+Slice views at the top
+----------------------
+
+The top consumes the slice through the views that the slice flow writes from
+its routed database.
+
+- The abstract is written with the occupied layers bloated, so every layer
+  that the slice uses is blocked over its whole outline. The top places the
+  slices by it and routes its signals over them on M7 only. The slice's M6
+  stripes are its supply pins, which the top's M7 stripes reach.
+- The timing models are written one corner in a session. With several corners
+  loaded, every model would get the slow corner's clock to output.
+- They are written from the slice's functional constraints with the port
+  drivers taken out. A timing model counts an input's driving cell into every
+  arc from that input, the clock port's included, and the top brings its own
+  drivers.
+- The models describe functional operation, with ``scan_en`` held low. They
+  have no arcs from ``scan_en``, so the top's timing in ``shift`` does not
+  reach into the slices through it.
+- The slice's own parasitics are extracted in the same session as each model.
+- The top's layout stages read the SS model at every corner they load, so their
+  hold repair at FF sees the slices' slow outputs. Sign-off reads the model of
+  each corner at that corner.
+- The engine's GDS fills each slice abstract with the slice's routed layout.
+
+Slice clock and reset
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - driven by
+     - timing
+   * - ``core_clk``
+     - the slice's root clock gate in the top, next to the pin
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - the top's synchronized core reset
+     - a data input, 300 ps outside the slice and 670 ps inside
+
+``core_clk`` enters at the middle of the slice's south edge on M5. The gate
+stays open while the slice is busy, while a beat, row or register access is on
+its way to it, for its release and row-done pulses, and during reset. It is
+open throughout a scan shift. The top sets the clock's delay to each slice pin
+from the slice's insertion delay, so that the slice's registers are clocked
+with the strip's (the specification, section Clock tree).
+
+``rst_n`` is synchronous and active low. The slice has no asynchronous reset,
+and its reset is timed like any other input on the south edge. The top's
+synchronizer holds it inactive while ``scan_en`` is high.
