@@ -85,16 +85,20 @@ $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 slice_setting = $$(echo 'source $(SLICE_SETUP); puts [concat $(1)]' | tclsh)
 
-$(SLICE)/gds.key: FORCE
-	@$(call update_key,flow/lib/gds_merge.py $(SLICE_SETUP),)
+# $(call slice_gds,LEVEL_DIR)
+define slice_gds
+$(1)/gds.key: FORCE
+	@$$(call update_key,flow/lib/gds_merge.py $$(SLICE_SETUP),)
 
-$(SLICE)/6_final.gds: $(SLICE)/gds.key $(SLICE)/6_final.def
-	$(KLAYOUT_PYTHON) flow/lib/gds_merge.py --def $(SLICE)/6_final.def \
-	  --tech $(call slice_setting,$$klayout_tech) \
-	  --lef $(call slice_setting,$$tech_lef $$cell_lefs $$macro_lefs) \
-	  --gds $(call slice_setting,$$cell_gds) --black-box $(call slice_setting,$$macro_master) \
-	  --out $@ > $(SLICE)/logs/6_gds.log 2>&1 || { tail -20 $(SLICE)/logs/6_gds.log; exit 1; }
-	@tail -1 $(SLICE)/logs/6_gds.log
+$(1)/6_final.gds: $(1)/gds.key $(1)/6_final.def
+	$$(KLAYOUT_PYTHON) flow/lib/gds_merge.py --def $(1)/6_final.def \
+	  --tech $$(call slice_setting,$$$$klayout_tech) \
+	  --lef $$(call slice_setting,$$$$tech_lef $$$$cell_lefs $$$$macro_lefs) \
+	  --gds $$(call slice_setting,$$$$cell_gds) --black-box $$(call slice_setting,$$$$macro_master) \
+	  --out $$@ > $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
+	@tail -1 $(1)/logs/6_gds.log
+endef
+$(eval $(call slice_gds,$(SLICE)))
 
 $(SLICE)/reports/final.png: $(SLICE)/6_final.gds flow/lib/layout_image.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/lib/layout_image.py --gds $< --out $@ --width 700 \
@@ -118,20 +122,24 @@ $(SLICE)/images/placement.png: $(SLICE)/6_final.def flow/lib/placement_image.py
 
 # VIEWS
 # LEF and a timing model at each corner, for the top, from the routed slice.
-SLICE_VIEWS_DIR := $(SLICE)/views
-$(SLICE)/views.key: FORCE
-	@$(call update_key,flow/lib/common.tcl flow/lib/views_routed.tcl $(SLICE_LEVEL),)
+# $(call slice_views,LEVEL_DIR)
+define slice_views
+$(1)/views.key: FORCE
+	@$$(call update_key,flow/lib/common.tcl flow/lib/views_routed.tcl $$(SLICE_LEVEL),)
 
-$(SLICE_VIEWS_DIR)/rde_slice_%.lib: $(SLICE)/views.key $(SLICE)/6_final.odb
-	@mkdir -p $(@D)
-	export FLOW_SETUP=$(SLICE_SETUP) FLOW_IN=$(SLICE)/6_final.odb FLOW_REPORTS=$(SLICE)/reports \
-	  FLOW_VIEWS=$(@D) FLOW_CORNER=$(corner_$*); \
-	  $(LAYOUT) $(LAYOUT_LOG) $(SLICE)/logs/views_$*.log flow/lib/views_routed.tcl > /dev/null \
-	  || { tail -20 $(SLICE)/logs/views_$*.log; exit 1; }
+$(1)/views/rde_slice_%.lib: $(1)/views.key $(1)/6_final.odb
+	@mkdir -p $$(@D)
+	export FLOW_SETUP=$$(SLICE_SETUP) FLOW_IN=$(1)/6_final.odb FLOW_REPORTS=$(1)/reports \
+	  FLOW_VIEWS=$$(@D) FLOW_CORNER=$$(corner_$$*); \
+	  $$(LAYOUT) $$(LAYOUT_LOG) $(1)/logs/views_$$*.log flow/lib/views_routed.tcl > /dev/null \
+	  || { tail -20 $(1)/logs/views_$$*.log; exit 1; }
+$(1)/views/rde_slice.lef: $(1)/views/rde_slice_SS.lib
+endef
 corner_SS := slow
 corner_TT := typical
 corner_FF := fast
-$(SLICE_VIEWS_DIR)/rde_slice.lef: $(SLICE_VIEWS_DIR)/rde_slice_SS.lib
+SLICE_VIEWS_DIR := $(SLICE)/views
+$(eval $(call slice_views,$(SLICE)))
 
 floorplan: $(SLICE)/2_4_pdn.odb
 place: $(SLICE)/3_4_detail_place.odb
@@ -184,6 +192,7 @@ check-floorplan-slice: $(SLICE)/4_1_clock_tree.odb
 	@grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
+-include flow/final.mk
 -include flow/match.mk
 -include flow/handoff.mk
 -include tools/checks.mk

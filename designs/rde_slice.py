@@ -1,14 +1,31 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import pathlib
 import re
+import sys
 
 TOP = "rde_slice"
 BENCH_TOP = "nolina_rde_tb"
 MACROS = {"fakeregfile_128x64", "fakeram7_64x256"}
 
+# The final revision reads the patched copy of the sources and the top's final description.
+REVISIONS = {
+    "base": {"source": pathlib.Path("."), "top": "design.json", "target": "designs/rde_slice.json"},
+    "final": {"source": pathlib.Path("build/final/src"), "top": "designs/nolina_rde_final.json",
+              "target": "designs/rde_slice_final.json", "generated": "by designs/rde_slice.py --revision final"},
+}
+parser = argparse.ArgumentParser()
+parser.add_argument("--revision", choices=sorted(REVISIONS), default="base")
+parser.add_argument("--check", action="store_true")
+args = parser.parse_args()
+revision = REVISIONS[args.revision]
+source = revision["source"]
+if not (source / "rtl").is_dir():
+    sys.exit(f"rde_slice.py: there is no {source / 'rtl'}; run make final-src")
+
 modules = {}
-for path in sorted(pathlib.Path("rtl").glob("*.sv")):
+for path in sorted((source / "rtl").glob("*.sv")):
     for name in re.findall(r"^\s*(?:module|package)\s+(\w+)", path.read_text(), re.M):
         modules[name] = path.as_posix()
 
@@ -31,13 +48,13 @@ while pending:
 packages = [path for path in slice_files if "package" in pathlib.Path(path).read_text().split("module")[0]]
 slice_files = sorted(packages) + sorted(set(slice_files) - set(packages))
 rest = sorted(path for path in set(modules.values()) if path not in slice_files)
-model = sorted(pathlib.Path("model").glob("*_pkg.sv")) + sorted(
-    path for path in pathlib.Path("model").glob("*.sv") if not path.name.endswith("_pkg.sv"))
-bench = sorted(path for path in pathlib.Path("tb").glob("*.sv") if path.stem != BENCH_TOP)
-bench += [pathlib.Path("tb") / f"{BENCH_TOP}.sv"]
+model = sorted((source / "model").glob("*_pkg.sv")) + sorted(
+    path for path in (source / "model").glob("*.sv") if not path.name.endswith("_pkg.sv"))
+bench = sorted(path for path in (source / "tb").glob("*.sv") if path.stem != BENCH_TOP)
+bench += [source / "tb" / f"{BENCH_TOP}.sv"]
 
 # The slice is tested where it stands, by every run of the top's testbench.
-top_bench = json.loads(pathlib.Path("design.json").read_text())["bench"]
+top_bench = json.loads(pathlib.Path(revision["top"]).read_text())["bench"]
 
 design = {
     "top": TOP,
@@ -55,11 +72,20 @@ design = {
         "plusargs": top_bench["plusargs"],
     },
     "spec": "doc/interface.rst",
-    "model": "model/rde_model.sv",
+    "model": (source / "model" / "rde_model.sv").as_posix(),
     "macros": sorted(MACROS),
     "platform": "asap7",
     "flow": {"config": "flow/rde_slice/setup.tcl", "sdc": ["constraints/rde_slice_func.sdc"]},
     "goal": {"figure": "area", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }
-pathlib.Path("designs/rde_slice.json").write_text(json.dumps(design, indent=2) + "\n")
+if "generated" in revision:
+    design = {"generated": f"{revision['generated']}; edit that script, not this file"} | design
+
+text = json.dumps(design, indent=2) + "\n"
+target = pathlib.Path(revision["target"])
+if args.check:
+    if not target.exists() or target.read_text() != text:
+        sys.exit(f"rde_slice.py: {target} is out of date; run python3 designs/rde_slice.py --revision {args.revision}")
+else:
+    target.write_text(text)
