@@ -200,9 +200,11 @@ SIGNOFF_TARGETS := signoff-slice
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
 # Each level's sign-off runs even when an earlier one fails, and the own checks read their
-# outputs, so they come last. The target fails if any part failed.
+# outputs, so they come after the base's. The final revision follows with its sign-off, the
+# match check and the hand-off views of both revisions. The target fails if any part failed.
 signoff:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) own-checks
+	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) own-checks $(FINAL_SIGNOFF_TARGETS) match-check \
+	  handoff-base handoff-final
 
 design-json-slice:
 	$(PYTHON) designs/rde_slice.py
