@@ -195,6 +195,7 @@ SIGNOFF_TARGETS := signoff-slice
 -include flow/final.mk
 -include flow/match.mk
 -include flow/handoff.mk
+-include flow/proofs.mk
 -include tools/checks.mk
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice

@@ -147,8 +147,9 @@ Mutants
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic. On its default draw the testbench catches 26 and 17 of them, and on
 seed 2 it catches 27 and 20 (the sign-off runs ``ci-function`` and a run with
-``--seed 2``). The equivalence proofs of the survivors did not finish in
-either run, so none is proved harmless. By reading the RTL we find that none
+``--seed 2``). The sign-off command's proofs of these survivors ran out of
+memory on the whole top in both runs, and we have not tried them in smaller
+proofs, so none is proved harmless. By reading the RTL we find that none
 of them can change a port:
 
 .. list-table::
@@ -185,38 +186,70 @@ a clock gate that stays open. The idle power check is what would catch them.
 The slice's sign-off runs the same testbench with each mutant in
 ``u_slice0``. It draws 31 mutants over the whole slice and 21 in control
 logic. The testbench catches 45 of them, the proofs find two harmless, and
-five survive. By reading the RTL we find that none of the five can change a
-port:
+five survive. We settle them with the proofs in ``tests/proofs`` (``make
+proofs``, outside CI, at most two at a time, 15 minutes and 8 GB each).
+``mutate.py`` writes each mutant and a control mutant that changes a port,
+and every proof is run on its control too, which must fail at a port check.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
-     - why no port sees it
+     - result
    * - ``sum[23]`` stuck at 0 in the shift 7 fit test of lane 2
-     - a half takes at most C beats and C has seven bits, so a lane sum of at
-       most 127 mantissas lies within -2^22 and 2^22, and bits 23 and 22 are
-       always equal
+     - proven equal at the fit flags wherever the normalizer samples them,
+       under the pipeline rules below, k-induction depth 8 (``fit_check``,
+       4 s). A reference sum of the row
+       and lane, staged like the pipeline, shows every land of a live row to
+       carry the exact sum of at most 127 mantissas, so bits 23 and 22 agree.
+       Control ``fit_sum23_high`` fails at step 4.
    * - ``sum_row`` loaded in every cycle, not only with ``s2_add``
-     - every reader of ``sum_row`` waits for ``sum_valid``, which is high only
-       after a cycle with ``s2_add``, and both forms then load the same row
+     - proven equal at ``norm_grant``, ``land_valid``, ``land_row`` and
+       ``land_data`` (lane 0; the lanes are one generate block), under the
+       pipeline rules below, k-induction depth 8 (``acc_miter``, 10 s). Both
+       copies are checked against the reference sum, each with its own macro
+       row.
+       Control ``sum_row_never`` fails at step 5.
    * - ``sum_valid`` stuck at 1 out of reset
-     - the sum register always holds the newest sum of its row, so the repeated
-       writes store what the row holds already and the forwarding returns what
-       the macros would. After a reset a row is read only once its first beat
-       has passed the sum register.
+     - proven equal at the same outputs and under the same rules,
+       k-induction depth 8 (10 s). Control
+       ``sum_valid_low`` fails at step 5.
    * - ``land_slot`` loaded in every cycle but the one in which half 1 lands
-     - the normalizer's last read before half 1 is always half 0 of the same
-       block, so the register already holds that slot
+     - open. By reading: the normalizer's last read before half 1 is always
+       half 0 of the same block, so the register already holds that slot. A
+       bounded run of the slice miter (``norm_miter``, ``abc bmc3``) finds no
+       difference through step 12 and did not reach its depth of 25 in the
+       time; control ``land_slot_never`` fails at step 9.
    * - ``land_tag`` loaded in every cycle but the one in which half 1 lands
-     - for the same reason it holds the tag of the same slot, and that tag
-       changes only with a claim, which cannot come before the block's result
-       has left
+     - open. By reading: it holds the tag of the same slot, and that tag
+       changes only with a claim, which cannot come before the block's
+       result has left. Bounded as above, through step 11; control
+       ``land_tag_never`` fails at step 9.
 
-The proofs of the ``sum_row`` and ``sum_valid`` mutants report a difference
-because they treat the macro pins as ports. The first changes the write row
-only while the write is off, and the second writes rows again with the data
-they already hold.
+The pipeline proofs assume the rules of ``acc_rules.sv`` at the pipeline's
+inputs: a valid beat or a read comes with an offer, a later beat reads, a row
+is read or takes a later beat only after its first beat since the reset, and
+a half takes at most 127 beats. ``rules_check`` asserts them on the slice,
+with its macros cut and under the rules of ``slice_inputs.sv`` taken from the
+interface specification (Pass 2 and Collective rules: a claim takes a free
+slot, later beats join it, C is not written while the slice is busy). A PDR
+run proves the first three. The other three did not finish: PDR timed out, and
+k-induction at depth 3 with auxiliary invariants (the row's count against the
+rules' count, every queued slot live, the queue pointers) ran past 15
+minutes. Until they are proven, the three pipeline results hold under those
+three rules.
+
+The normalizer miter compares a mutant normalizer, fed from the slice's
+nets, with the slice's own. PDR proved seven of its ten output checks but
+timed out on ``result_header``, ``result_data`` and ``result_slot``. A proof
+needs the two copies' registers tied by auxiliary invariants and the head of
+the completion queue held from the read of half 0 to the read of half 1.
+The last needs the queue never to hold more than 64 slots, which rests on
+per-slot invariants from the claim and C rules that we have not written.
+
+The earlier proofs reported the ``sum_row`` and ``sum_valid`` mutants
+different because they treated the macro pins as ports. ``acc_miter`` keeps
+that check behind ``COMPARE_PINS``.
 
 Final revision
 --------------
