@@ -159,12 +159,12 @@ gds-top-final: $(FINAL_TOP)/6_final.gds
 # SIGN-OFF
 # Each final level is judged with its base's locked limits and against the base's database.
 # The top's netlist is the base's.
-signoff-slice-final: $(FINAL_SLICE_GDS) $(FINAL_SLICE)/6_final.def $(FINAL_SLICE_NETLIST) $(SLICE)/6_final.odb \
+signoff-slice-final: $(FINAL_SLICE_GDS) $(FINAL_SLICE)/6_final.def $(FINAL_SLICE_NETLIST) $(SLICE)/6_final.def \
   check-design-json-final
 	signoff run signoff/rde_slice_final.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(TOP_NETLIST) $(FINAL_TOP_VIEWS) $(FINAL_SLICE_GDS) \
-  check-design-json-final
+  $(TOP)/6_final.def check-design-json-final
 	signoff run signoff/nolina_rde_final.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 FINAL_SIGNOFF_TARGETS := signoff-slice-final signoff-top-final

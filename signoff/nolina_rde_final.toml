@@ -20,7 +20,7 @@ gds = "$top_build/6_final.gds"
 # The ECO only resizes and adds buffers on data paths, in free rows. Its legalization could move
 # base cells; each such move must then be listed under except with its reason.
 [frozen]
-start = "$base_top_build/6_final.odb"
+start = "$base_top_build/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "logic", "placement", "clock_tree"]
 reason = "the final revision changes only the slices, and keeps the top's outline, pins and slice placement (the specification, section Final revision)"
 

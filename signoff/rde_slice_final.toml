@@ -11,7 +11,7 @@ gds = "build/rde_slice_final/6_final.gds"
 # outline, pins and ports are the base's. Placement would cover every cell, so the macros' places
 # are not kept here.
 [frozen]
-start = "build/rde_slice/6_final.odb"
+start = "build/rde_slice/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports"]
 reason = "the final revision keeps the base outline, pins and macro placement (the specification, section Final revision)"
 
