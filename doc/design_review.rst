@@ -11,7 +11,9 @@ The last column names the testbench runs (the test plan, section Runs) or
 the layout and sign-off runs (the table of runs) that cover each row, with
 the latest recorded result. The testbench results come from run release-r1,
 whose sign-off bench check ran all twelve runs of the top-level testbench and
-passed (16 of 16 items).
+passed (16 of 16 items). Release-r3b, the first run in which both levels pass
+whole, repeated every check named here with the same results, the RTL being
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +148,19 @@ passed (16 of 16 items).
        uncertainty, still asks for about 40 ps on each input: the tree
        stage's hold repair added about 5,870 buffers in top-r5, nearly all
        on the ingress inputs. With the kit's delay cells allowed for hold
-       repair it adds 2,764 cells (release-r1). Open: a shorter feed to the
-       strip's port registers, or a latch ahead of each capture register,
-       would cut them further.
+       repair it adds 2,764 cells (release-r1). Release-r3b takes two
+       buffers out of the trunk, which cuts the latency at SS from 508 to
+       412 ps, but the tree stage still adds 2,684 hold cells, 1,431 of them
+       on the ingress inputs, since each input bit still needs at least one
+       delay cell. Reading each corner's slice model in the flow (run x4)
+       cuts the tree stage's cells to 2,116. Open: a latch ahead of each
+       capture register would remove the padding.
      - top-r5 and release-r1 (sign-off clocks and slack checks; the tree
        stage's hold repair count). Top-r5: passed, port skew 8.8 ps, hold
        +2.9 ps, 5,870 buffers. Release-r1: passed, port skew 12.2 ps, hold
        +3.6 ps, 2,764 buffers. Mended top: passed, port skew 5.6 ps.
+       Release-r3b: passed, port skew 6.5 ps, hold +7.7 ps, 2,684 cells at
+       the tree.
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a

@@ -9,7 +9,7 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r1.
+and its record check compares later runs with it. It now holds release-r3b.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +278,69 @@ and its record check compares later runs with it. It now holds release-r1.
      - 62,246 (78%)
      - 2026-12-23
      - 84acafe
+   * - `release-r3a <release-r3.rst>`_
+     - both levels, from a clean checkout
+     - whole sign-off of the slice (PASS), top's stopped at DRC
+     - +28.2 top
+     - 0
+     - +6.7 top
+     - 19 over the adjusted capacity, none over the tracks
+     - 0 (not judged)
+     - 62,246 (78%), 78,690 cells
+     - 2026-12-23
+     - 9130ef7
+   * - `release-r3b <release-r3.rst>`_
+     - slice, from a clean checkout
+     - whole sign-off (PASS), own checks
+     - +25.6 (sign-off +30.5)
+     - 0
+     - +3.9 (sign-off +3.6)
+     - 0
+     - 0
+     - 5,788 (50.5%), 23,818 cells
+     - 2026-12-23
+     - 57029f4
+   * - `release-r3b <release-r3.rst>`_
+     - top, from a clean checkout
+     - whole sign-off (PASS), own checks (PASS)
+     - +34.5 (sign-off +39.6)
+     - 0
+     - +7.8 (sign-off +7.7)
+     - 20 over the adjusted capacity, none over the tracks
+     - 0
+     - 60,752 (77%), 61,423 cells
+     - 2026-12-23
+     - 57029f4
+   * - `x4 <top-x3.rst>`_
+     - top, each corner's slice model
+     - final
+     - +37.3
+     - 0
+     - +5.2
+     - 21 over the adjusted capacity, none over the tracks
+     - not run
+     - 60,707 (77%)
+     - 2026-12-23
+     - c6d1845
+   * - `final-r1 <final-r1.rst>`_
+     - final slice, from the base floorplan
+     - final, sign-off without the function checks and DRC
+     - +28.1
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - 5,976 (52.2%)
+     - 2026-12-23
+     - 94899c4
+   * - `final-r1 <final-r1.rst>`_
+     - final top, ECO of release-r3b's top
+     - final, frozen check
+     - +9.1
+     - 0
+     - +7.8
+     - not run (incremental)
+     - not run
+     - unchanged outline
+     - 2026-12-23
+     - 94899c4

@@ -5,19 +5,19 @@ nolina_rde,bench_elements_per_cycle,64
 nolina_rde,bench_idle_end_ns,12717.5
 nolina_rde,bench_idle_start_ns,9717.5
 nolina_rde,bench_latency_cycles,12
-nolina_rde,cell_area_um2,11193.9
+nolina_rde,cell_area_um2,9724.22
 nolina_rde,core_area_um2,79315.5
 nolina_rde,die_area_um2,80572.4
 nolina_rde,excepted_endpoints,336
 nolina_rde,exceptions,14
-nolina_rde,hold_slack_ns,0.003636
+nolina_rde,hold_slack_ns,0.007716
 nolina_rde,max_delays_ns,1
 nolina_rde,period_ns,1
-nolina_rde,power_mw,181.105
-nolina_rde,setup_slack_ns,0.057328
+nolina_rde,power_mw,179.275
+nolina_rde,setup_slack_ns,0.039594
 nolina_rde,synth_cells,47157
 nolina_rde,timed_endpoints,59180
-nolina_rde,wire_length_um,924530
+nolina_rde,wire_length_um,888467
 rde_slice,bench_busy_end_ns,9482.5
 rde_slice,bench_busy_start_ns,1692.5
 rde_slice,bench_elements_per_cycle,64

@@ -1,0 +1,112 @@
+final-r1: the final revision's layout by ECO
+============================================
+
+The final revision adds stochastic rounding to the slice's normalizer
+(the specification, section Final revision). Its RTL, model and testbench
+changes stand as patches in ``eco/``, and ``flow/final.mk`` applies them to a
+copy under ``build/final/src``. This run built both levels of the final
+revision from the base databases of release-r3b (commit 57029f4), in the
+build folder of commit 94899c4 with the patches of commits ba7695d (RTL) and
+729da08 (testbench).
+
+Where the slice's ECO starts
+----------------------------
+
+The drop adds 1,303 cells to the slice in synthesis (21,468 to 22,771,
++6.1%), 147 of them registers, and 175.5 um² (+3.5%). Nearly all of it lies
+in the normalizer, spread over its eight lanes: a second set of fit flags for
+each lane, a hash for each lane and the offset's carry in each rounder. Its
+cones reach most of the normalizer's cells, which sit among the accumulate
+pipeline's cells at 51% utilization.
+
+We chose a new placement from the base's floorplan over a patch of the
+changed cones into the routed base. A patch would have had to place 1,300
+cells into the free space that the base's legalization left, away from the
+normalizer that they feed, on paths with 25 ps of slack, and the hash path
+had only +0.3 ps at synthesis. A new placement keeps what the frozen outline
+requires (die, rows, tracks, pins and the six register files), which the
+final floorplan reads back from a DEF of the base's floorplan stage, and
+places the whole netlist again with the base's stage scripts.
+
+Judged at placement and global route, the new placement met timing with
+margin, so the patch was not tried.
+
+.. list-table:: The slice, base and final
+   :header-rows: 1
+
+   * - figure
+     - base (release-r3b)
+     - final
+   * - cells in synthesis
+     - 21,468
+     - 22,771
+   * - cell area in synthesis (um²)
+     - 5,014.8
+     - 5,190.3
+   * - utilization after the tree, own floorplan check
+     - 50.5%
+     - 52.2%
+   * - setup, hold WNS after the tree (ps)
+     - +21.9, +5.7
+     - +30.8, +5.6
+   * - setup, hold WNS at global route (ps)
+     - +19.1, +4.4
+     - +16.6, +4.8
+   * - detailed route violations
+     - 0
+     - 0
+   * - setup, hold WNS, final, the flow's extraction (ps)
+     - +25.6, +3.9
+     - +28.1, +5.6
+   * - ECO stage
+     - no violation
+     - no violation
+
+The specification's process expects the final revision near 55%. It lands at
+52.2% because synthesis grew the area by half of the 328 um² that the
+specification estimated.
+
+The top's ECO
+-------------
+
+The top's RTL does not change, and the final slice's abstract is the base's
+byte for byte (the flow compares them), so the top's ECO starts from the
+base's routed top and times it with the final slice's timing models. Before
+repair one path failed at SS:
+
+.. code-block:: text
+
+   eco: before, setup -14.119873046875 hold 7.811401367187499
+   eco: 130 nets routed again
+   eco: after, setup 9.1331787109375 hold 7.811401367187499
+
+The failing path ran from the port ``scan_in[1]`` to ``u_slice0/scan_in[1]``,
+whose setup requirement in the final slice's model is larger. The ECO resized
+28 cells and added 37 hold buffers on data paths, moved no base cell, and the
+router rerouted 130 nets with no violation left.
+
+Match check
+-----------
+
+``make match-check`` compared both levels with the base:
+
+.. code-block:: text
+
+   rde_slice
+   outline: 3 compared (die (0 0) (104.112 114.48), core (1.08 1.08) (103.032 113.13) ...), 0 mismatches
+   pins: 543 compared (edges in the base inside 2, north 161, south 380), 0 mismatches
+   macros: 6 compared (status FIXED 6 in the base, FIXED 6 in the final), 0 mismatches
+   MATCH PASS
+   nolina_rde
+   outline: 3 compared (die (0 0) (232.224 346.96), core (1.08 1.08) (231.12 345.6) ...), 0 mismatches
+   pins: 1863 compared (edges in the base inside 2, north 644, south 1160, west 57), 0 mismatches
+   macros: 6 compared (status FIXED 6 in the base, FIXED 6 in the final), 0 mismatches
+   MATCH PASS
+
+Not done in this run
+--------------------
+
+- The sign-off command has not run whole on either final level. The results
+  of the partial runs are below.
+- The own checks (flat timing, skew, SLVT share, idle power, IR of both levels,
+  scan shift, four-state reset) are not wired for the final revision.
