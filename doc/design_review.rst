@@ -12,8 +12,8 @@ the layout and sign-off runs (the table of runs) that cover each row, with
 the latest recorded result. The testbench results come from run release-r1,
 whose sign-off bench check ran all twelve runs of the top-level testbench and
 passed (16 of 16 items). Release-r3b, the first run in which both levels pass
-whole, repeated every check named here with the same results, the RTL being
-the same.
+whole, passed every check named here again on the same RTL. Rows whose
+figures it changed name it.
 
 .. list-table::
    :header-rows: 1
