@@ -682,8 +682,9 @@ and 10 ps for hold on both clocks.
 The budgets are counted from the mean clock arrival at the port registers,
 not from the clock pin. The insertion delay of the tree therefore takes
 nothing from them. What remains is the spread of the port registers' arrivals
-about their mean, which the top's tree must hold within the 100 ps skew limit
-(row R2-4). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+about their mean. The sign-off clocks check holds it to 50 ps at each level
+(5% of the period, its bar for ASAP7), well inside the 100 ps skew limit
+across the hierarchy (row R2-4). Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
 drives 10 fF. Minimum delays are zero. Scan data on chains 0 to 7 has 500 ps
 in and out on ``core_clk``, and chain 8 has 4 ns on ``ring_clk``. The same
 budgets apply in ``shift``, where both periods are 10 ns.
