@@ -59,23 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=c1",
-      "+test=c64",
-      "+test=dr_rows",
+      "+test=c1,c64",
+      "+test=dr_rows,dr_window",
       "+test=dr_norm",
-      "+test=dr_window",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets_min",
-      "+test=errors",
-      "+test=round_shift",
-      "+test=round_limits",
-      "+test=round_saturation",
+      "+test=core_reset,ring_reset",
+      "+test=resets_min,errors",
+      "+test=resets_min +seed=2",
+      "+test=round_shift,round_limits,round_saturation",
       "+test=round_writes",
       "+test=round_resets",
-      "+test=resets_min +seed=2",
-      "+test=workload +round=stochastic",
-      "+test=latency +round=stochastic"
+      "+test=workload,latency +round=stochastic"
     ]
   },
   "spec": "doc/interface.rst",

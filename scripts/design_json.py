@@ -12,14 +12,28 @@ RUNS = ["workload", "latency", "c1", "c64", "dr_rows", "dr_norm", "dr_window",
 
 # FINAL REVISION
 # The final revision is built from a patched copy of the sources under build/final/src. Its
-# testbench runs the base runs and those of the test plan's section Final revision, and repeats
-# the workload and latency runs in the stochastic mode.
+# testbench takes several tests in one run, separated by commas, so that the base runs, those of
+# the test plan's section Final revision and the workload and latency runs repeated in the
+# stochastic mode fit in twelve runs. The workload's own run comes first, as in the base.
 FINAL_SOURCE = "build/final/src/"
-FINAL_RUNS = ["round_shift", "round_limits", "round_saturation", "round_writes", "round_resets"]
-FINAL_REPEATS = ["+test=workload +round=stochastic", "+test=latency +round=stochastic"]
+FINAL_PLUSARGS = [
+    "+test=workload",
+    "+test=latency",
+    "+test=c1,c64",
+    "+test=dr_rows,dr_window",
+    "+test=dr_norm",
+    "+test=core_reset,ring_reset",
+    "+test=resets_min,errors",
+    "+test=resets_min +seed=2",
+    "+test=round_shift,round_limits,round_saturation",
+    "+test=round_writes",
+    "+test=round_resets",
+    "+test=workload,latency +round=stochastic",
+]
+BASE_PLUSARGS = [f"+test={name}" for name in RUNS] + ["+test=resets_min +seed=2"]
 REVISIONS = {
-    "base": {"source": "", "runs": RUNS, "repeats": [], "target": "design.json", "generated": "by scripts/design_json.py"},
-    "final": {"source": FINAL_SOURCE, "runs": RUNS + FINAL_RUNS, "repeats": FINAL_REPEATS, "target": "designs/nolina_rde_final.json",
+    "base": {"source": "", "plusargs": BASE_PLUSARGS, "target": "design.json", "generated": "by scripts/design_json.py"},
+    "final": {"source": FINAL_SOURCE, "plusargs": FINAL_PLUSARGS, "target": "designs/nolina_rde_final.json",
               "generated": "by scripts/design_json.py --revision final"},
 }
 
@@ -42,19 +56,20 @@ def bench_files(source):
     return files
 
 
-def check_runs(source, runs):
-    # Every run name must be one that the testbench reads.
+def check_runs(source, plusargs):
+    # Every test that a run names must be one that the testbench reads.
     bench = ROOT / source / "tb" / f"{BENCH_TOP}.sv"
     if not bench.exists():
         return
     text = bench.read_text()
-    missing = [name for name in runs if not re.search(rf'"{name}"', text)]
+    names = [name for entry in plusargs for found in re.findall(r"\+test=(\S+)", entry) for name in found.split(",")]
+    missing = [name for name in names if not re.search(rf'"{name}"', text)]
     if missing:
-        sys.exit(f"design_json: {bench.name} has no run named {', '.join(missing)}")
+        sys.exit(f"design_json: {bench.name} has no test named {', '.join(missing)}")
 
 
 def design(revision):
-    source, runs = revision["source"], revision["runs"]
+    source = revision["source"]
     return {
         "generated": f"{revision['generated']}; edit that script, not this file",
         "top": "nolina_rde",
@@ -72,7 +87,7 @@ def design(revision):
             "inc": [],
             "data": [f"{source}tests/cases"],
             "timescale": "1ns/1ps",
-            "plusargs": [f"+test={name}" for name in runs] + ["+test=resets_min +seed=2"] + revision["repeats"],
+            "plusargs": revision["plusargs"],
         },
         "spec": "doc/specification.rst",
         "model": sources("model", source=source),
@@ -92,7 +107,7 @@ def main():
     revision = REVISIONS[args.revision]
     if revision["source"] and not (ROOT / revision["source"] / "rtl").is_dir():
         sys.exit(f"design_json: there is no {revision['source']}rtl; run make final-src")
-    check_runs(revision["source"], revision["runs"])
+    check_runs(revision["source"], revision["plusargs"])
     text = json.dumps(design(revision), indent=2) + "\n"
     target = ROOT / revision["target"]
     if args.check:
