@@ -168,3 +168,14 @@ signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(TOP_NETLI
 	signoff run signoff/nolina_rde_final.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 FINAL_SIGNOFF_TARGETS := signoff-slice-final signoff-top-final
+
+# OWN CHECKS
+# The base's own checks on the final revision's sign-off outputs. The top's scan chains are the
+# base's, since its ECO adds only buffers on data paths.
+.PHONY: own-checks-final
+own-checks-final:
+	$(MAKE) --no-print-directory -k own-checks OWN=$(BUILD)/own_checks_final \
+	  OWN_SLICE_SIGNOFF=$(BUILD)/signoff/rde_slice_final OWN_TOP_SIGNOFF=$(BUILD)/signoff/nolina_rde_final \
+	  OWN_SLICE_SCAN_REPORT=$(FINAL_SLICE)/reports/scan_chains.rpt SLICE_VIEWS=$(FINAL_SLICE_VIEWS)
+
+FINAL_SIGNOFF_TARGETS += own-checks-final

@@ -36,3 +36,21 @@ rde_slice,setup_slack_ns,0.030513
 rde_slice,synth_cells,21462
 rde_slice,timed_endpoints,27782
 rde_slice,wire_length_um,159974
+rde_slice_final,bench_busy_end_ns,9482.5
+rde_slice_final,bench_busy_start_ns,1692.5
+rde_slice_final,bench_elements_per_cycle,64
+rde_slice_final,bench_idle_end_ns,12717.5
+rde_slice_final,bench_idle_start_ns,9717.5
+rde_slice_final,bench_latency_cycles,12
+rde_slice_final,cell_area_um2,4247.78
+rde_slice_final,core_area_um2,11451.2
+rde_slice_final,die_area_um2,11918.7
+rde_slice_final,excepted_endpoints,0
+rde_slice_final,exceptions,2
+rde_slice_final,hold_slack_ns,0.005196
+rde_slice_final,period_ns,1
+rde_slice_final,power_mw,34.7107
+rde_slice_final,setup_slack_ns,0.042378
+rde_slice_final,synth_cells,22765
+rde_slice_final,timed_endpoints,28388
+rde_slice_final,wire_length_um,167317
