@@ -298,20 +298,20 @@ The figures below rest on these views and are therefore estimates.
      - run
      - rests on
    * - slice setup at SS and hold at FF, routed
-     - +30.5 ps, +3.6 ps
-     - release-r1
+     - base +30.5 ps, +3.6 ps; final +42.4 ps, +5.2 ps
+     - release-r3b, final-r1
      - the typical register-file view at SS and FF
    * - top setup at SS and hold at FF, routed
-     - +57.3 ps, +3.6 ps
-     - release-r1
+     - base +39.6 ps, +7.7 ps
+     - release-r3b
      - the slices' timing models and the typical table view
    * - flat timing across the hierarchy
-     - +29.9 ps on every path but the doubly driven ``scan_out[7]`` net
-     - release-r1
+     - base, worst slack +3.6 ps
+     - release-r3b
      - the typical SRAM views at SS and FF
    * - insertion delay of the slice's clock tree
-     - 177 ps at SS, 108 ps at FF
-     - slice-r4
+     - base 193 ps at SS, final 196 ps at SS
+     - release-r3b, final-r1
      - the slice's timing models
 
 The top's slack leaves out the paths inside the slices, which only the flat

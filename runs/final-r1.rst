@@ -103,10 +103,71 @@ Match check
    macros: 6 compared (status FIXED 6 in the base, FIXED 6 in the final), 0 mismatches
    MATCH PASS
 
+Sign-off of the final slice
+---------------------------
+
+The testbench's final patch first failed the command's design check: it
+watched each slice's configuration pins from inside the design to time the
+mode and seed writes, and it had 19 runs against the command's twelve.
+Commit 964c16d judges the writes from the ports alone. A block whose first
+result beat leaves before the write's request must use the old value, one
+after its response the new value, and the blocks between must switch once,
+in the order of their first beats. Several tests now share a run, so the
+final bench has twelve runs, among them the base's runs with the mode off
+and the workload and latency runs in the stochastic mode.
+
+``make signoff-slice-final SIGNOFF_ARGS=--record`` then ran the whole
+sign-off of the final slice, with the base frozen against its DEF:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS rde_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   CHECK slvt_share_slice PASS 4.9% 28%
+   CHECK scan_shift_slice PASS 2/2 2/2
+   CHECK xprop_reset_slice PASS 0 0
+
+The excerpt is ``signoff/rde_slice_final-final-r1.txt``.
+
+.. list-table:: The slice's sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - base (release-r3b)
+     - final
+   * - setup at SS, hold at FF (ps)
+     - +30.5, +3.6
+     - +42.4, +5.2
+   * - clock skew, port skew (ps)
+     - 16.7, 5.0
+     - 19.6, 7.8
+   * - placed cells, cell area
+     - 23,818, 4,059.7 um²
+     - 25,164, 4,247.8 um²
+   * - utilization
+     - 50.5%
+     - 52.2%
+   * - power at TT, workload (mW)
+     - 36.7
+     - 34.7
+   * - static IR drop
+     - 0.26%
+     - 0.33%
+   * - throughput, latency
+     - 64.00, 12 cycles
+     - 64.00, 12 cycles, in both rounding modes
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.7%, 99.3%
+   * - mutants, all and control
+     - 27 of 30, 18 of 20
+     - 28 of 30, 20 of 20
+
 Not done in this run
 --------------------
 
-- The sign-off command has not run whole on either final level. The results
-  of the partial runs are below.
-- The own checks (flat timing, skew, SLVT share, idle power, IR of both levels,
-  scan shift, four-state reset) are not wired for the final revision.
+- The final top's sign-off is recorded below when it ends.
