@@ -254,8 +254,22 @@ that check behind ``COMPARE_PINS``.
 Final revision
 --------------
 
-These runs belong to the stochastic-rounding revision, which is not built
-yet. They are listed here so that its testbench starts from them.
+These cases belong to the stochastic-rounding revision. Its testbench is the
+patch ``eco/tb.patch``, whose runs share five plusargs entries with the base
+runs so that the final bench keeps to twelve (``+test=round_shift,
+round_limits,round_saturation``, ``+test=round_writes``,
+``+test=round_resets`` and ``+test=workload,latency +round=stochastic``).
+
+The testbench judges writes in flight from the ports alone, since the
+sign-off command refuses a bench that reaches inside the design. A block
+whose first beat leaves before a write's request must use the old value, one
+after the response the new value, and the blocks in between must switch once,
+in the order of their first beats. The exact edges that the rows below name
+(``W + 3`` against ``W + 4``, half 0 last, a row waiting, a write between the
+halves) are therefore checked only at the resolution of that window: a copy
+of the RTL that used the registers 30 cycles late passed, and one 100 cycles
+late failed. The case of a write while a row waits is not run, and the case
+of a write between the halves is not placed on purpose.
 
 .. list-table::
    :header-rows: 1
