@@ -200,7 +200,9 @@ specification and the interface specification.
        lands at edge 9 for both orders. The latency table and the final
        revision now say so.
      - Test plan, section Final revision, "writes in flight, half 0 last".
-       Not run yet.
+       Run ``round_writes`` in the final revision's sign-off bench (final-r1):
+       passed, with 34 results of the old mode and 90 of the new one sent
+       half 0 last, judged at the resolution of the request and response.
    * - R3-2
      - The text gave exactly three edges from the landing of half 1 to the
        first beat at the pins, under contention too, because "a result goes
@@ -219,7 +221,8 @@ specification and the interface specification.
        over the ``latency``, ``dr_norm``, ``c1`` and ``workload`` runs
        measured three edges for every block. The specification is reworded.
      - Test plan, section Final revision, "writes while a row waits". Not
-       run yet.
+       run: the port-level testbench does not place a row against a landing
+       (final-r1).
    * - R3-3
      - Half 0's fit tests are registered when it lands, which under
        contention can be cycles before half 1. A write of ``ROUND_MODE``
@@ -232,7 +235,8 @@ specification and the interface specification.
        from each half at the next edge, so the whole block uses one mode.
        Stated in the specification, section Final revision.
      - Test plan, section Final revision, "mode write between the halves".
-       Not run yet.
+       Not placed on purpose. ``round_writes`` (final-r1) passed with writes
+       of ``ROUND_MODE`` in mid-traffic, which may fall between halves.
    * - R3-4
      - The rule for writes in flight was exact only at the slice's
        ``cfg_write`` pin, which is internal at the top level, and the text
@@ -253,7 +257,9 @@ specification and the interface specification.
        ``cfg_write``, to cross three synchronizer stages. The hash stays in
        the specification, which keeps the exact rule at the slice pin.
      - Test plan, section Final revision, "writes in flight at the ring
-       ports" and "writes in flight". Not run yet.
+       ports" and "writes in flight". Run ``round_writes`` (final-r1):
+       passed, 27 mode writes and 11 seed writes with results of both values
+       in their window.
    * - R3-5
      - After a core reset alone, the node's copy of the reset clears 20 to
        30 ns after the rise, while the core leaves reset within 3 ns. A write
@@ -273,7 +279,8 @@ specification and the interface specification.
        cycle is sampled at the fourth ``ring_clk`` edge after ``core_rst_n``
        rises, or later, is handed to the core.
      - Test plan, section Final revision, "first write after a core reset"
-       and "resets with the mode set". Not run yet.
+       and "resets with the mode set". Run ``round_resets`` (final-r1):
+       passed.
    * - R3-6
      - The utilization figures did not agree. The text started from 51.2%,
        which appears nowhere else, and 260 um² over the 11,451.2 um² core
@@ -284,7 +291,9 @@ specification and the interface specification.
        delay cells for hold: 5,783 um² placed, 4,098 um² of it standard
        cells, 8% of those 328 um², 53.4% in all. The figures are marked as
        estimates, and the 55% budget leaves about 190 um² for repair.
-     - Utilization check on the final revision's slice run. Not run yet.
+     - Utilization check on the final revision's slice run (final-r1):
+       52.2% after the tree, within the budget of 50 to 55%. Synthesis grew
+       by 175.5 um², not the estimated 328 um².
    * - R3-7
      - The source of ``B[1:0]`` was not stated. The slot state was described
        with the exponent and tag only, the slice has no index pin, and a
@@ -298,8 +307,8 @@ specification and the interface specification.
        ``b[1:0] = s``.
      - The header check of every run, passed in run release-r1 for the base
        RTL. Test plan, section Final revision, "workload and latency in
-       stochastic mode", where a wrong index also changes the offsets. Not
-       run yet.
+       stochastic mode", where a wrong index also changes the offsets. Run
+       ``workload,latency +round=stochastic`` (final-r1): passed.
    * - R3-8
      - The shift rule read as if the largest offset were applied to the most
        positive lane, beats were given as lanes ``8k`` to ``8k + 7``, and
@@ -309,7 +318,8 @@ specification and the interface specification.
        largest sum and none on the smallest, beat ``k`` carries elements
        ``k * NORM_LANES`` on, and the hash takes the element ``l``, 0 to 31.
      - Test plan, section Final revision, "lanes at the limit" and "offsets
-       per lane". Not run yet.
+       per lane". Runs ``round_shift``, ``round_limits`` and
+       ``round_saturation`` (final-r1): passed.
    * - R3-9
      - With the reset seed of zero the offsets of element 0 form a ramp,
        ``h = 9 * B`` for blocks 0 to 14, so at shift 1 that element rounds down
@@ -321,7 +331,8 @@ specification and the interface specification.
        each collective.
      - None needed, since it is a rule for the host. Test plan, section
        Final revision, "workload and latency in stochastic mode" uses drawn
-       seeds. Not run yet.
+       seeds. Run ``workload,latency +round=stochastic`` (final-r1):
+       passed.
    * - R3-10
      - "Every slice port is registered on both sides of the boundary"
        contradicted the egress link, whose register in the slice drives the
@@ -333,4 +344,5 @@ specification and the interface specification.
        0 is then sampled at the same edge at both levels.
      - Flat timing across the hierarchy in the final revision's sign-off,
        and test plan, section Final revision, "writes in flight", which takes
-       beat 0 at the engine's egress pins. Not run yet.
+       beat 0 at the engine's egress pins. Final-r1: flat timing +5.2 ps (own check, passed),
+       ``round_writes`` passed.
