@@ -324,23 +324,23 @@ and its record check compares later runs with it. It now holds release-r3b.
      - c6d1845
    * - `final-r1 <final-r1.rst>`_
      - final slice, from the base floorplan
-     - final, sign-off without the function checks and DRC
-     - +28.1
+     - whole sign-off (PASS), own checks
+     - +28.1 (sign-off +42.4)
      - 0
      - +5.6
      - 0
      - not run
      - 5,976 (52.2%)
      - 2026-12-23
-     - 94899c4
+     - 964c16d
    * - `final-r1 <final-r1.rst>`_
      - final top, ECO of release-r3b's top
-     - final, frozen check
-     - +9.1
+     - whole sign-off (FAIL: electrical, 8 pins of one net), own checks
+     - +9.1 (sign-off +13.8)
      - 0
-     - +7.8
+     - +7.8 (sign-off +7.7)
      - not run (incremental)
-     - not run
-     - unchanged outline
+     - 0
+     - unchanged outline, 61,460 cells
      - 2026-12-23
-     - 94899c4
+     - 964c16d

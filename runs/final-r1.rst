@@ -6,8 +6,8 @@ The final revision adds stochastic rounding to the slice's normalizer
 changes stand as patches in ``eco/``, and ``flow/final.mk`` applies them to a
 copy under ``build/final/src``. This run built both levels of the final
 revision from the base databases of release-r3b (commit 57029f4), in the
-build folder of commit 94899c4 with the patches of commits ba7695d (RTL) and
-729da08 (testbench).
+build folder of commit 94899c4 with the RTL patch of commit ba7695d. Its
+sign-off ran at commit 964c16d, with the testbench patch of that commit.
 
 Where the slice's ECO starts
 ----------------------------
@@ -167,7 +167,81 @@ The excerpt is ``signoff/rde_slice_final-final-r1.txt``.
      - 27 of 30, 18 of 20
      - 28 of 30, 20 of 20
 
+Sign-off of the final top
+-------------------------
+
+``make signoff-top-final SIGNOFF_ARGS=--record`` then ran the whole
+sign-off of the final top, with the base top frozen against its DEF
+(outline, pins, pin order, ports, logic, placement and clock tree):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst _062328_/B 0.3946 ns (at most 0.32), _069427_/D 0.3946 ns (at most 0.32)
+           fail slew/shift/SS: 8 pins over; worst _062328_/B 0.3946 ns (at most 0.32), _069427_/D 0.3946 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL nolina_rde_final (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+All eight pins hang on one net, ``_013399_``, which ``u_slice1/rel_slot[3]``
+drives. In the base slice that output is driven by ``BUFx3_ASAP7_75t_SL``,
+in the final slice by the delay cell ``HB2xp67_ASAP7_75t_L``, which the final
+slice's hold repair put there. The slice's own electrical check passes,
+since its constraints load each output with 10 fF, but the top's net is
+longer. The top's ECO stage repairs setup and hold only, so the slew stayed.
+The miss is listed in ``signoff/pending``. The next run adds slew repair to
+the final top's ECO. We have not tried it.
+
+The own checks ran on the final revision's sign-off outputs (make
+own-checks-final). The IR check of both levels first failed because it ran
+before the top's report was written, and passed when run again:
+
+.. code-block:: text
+
+   CHECK flat_timing PASS 5.2ps 0ps
+   CHECK clock_skew PASS 46.7ps 100ps
+   CHECK slvt_share_top PASS 5.2% 28%
+   CHECK idle_power PASS 11.4% 15%
+   CHECK ir_drop_total PASS 1.16% 2.5%
+   CHECK scan_shift_top PASS 9/9 9/9
+   CHECK xprop_reset_top PASS 0 0
+
+.. list-table:: The top's sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - base (release-r3b)
+     - final
+   * - setup at SS, hold at FF (ps)
+     - +39.6, +7.7
+     - +13.8, +7.7
+   * - clock skew, port skew (ps)
+     - 18.3, 6.5
+     - 18.3, 6.5
+   * - placed cells
+     - 61,423
+     - 61,460
+   * - power at TT, workload (mW)
+     - 179.3
+     - 169.8
+   * - static IR drop
+     - 0.88%
+     - 0.83%
+   * - coverage, lines and branches
+     - 100%, 99.1%
+     - 99.9%, 98.9%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+The hand-off views of both revisions were built into ``build/handoff`` by
+``make handoff-base handoff-final``.
+
 Not done in this run
 --------------------
 
-- The final top's sign-off is recorded below when it ends.
+- The final revision was built in a working build on the base databases of
+  release-r3b, not by one ``make signoff`` from a clean checkout, so no
+  release is named.
+- The final top's slew miss is not repaired.
