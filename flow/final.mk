@@ -107,8 +107,9 @@ check-floorplan-slice-final: $(FINAL_SLICE)/4_1_clock_tree.odb
 
 # FINAL TOP
 # The top's RTL is the base's, so the final top is the base's routed database timed with the
-# final slice's views. The ECO stage repairs only what then fails, and the final stage writes
-# the outputs.
+# final slice's views. The ECO stages repair only what then fails: the first the slew and
+# capacitance of nets that a slice drives (its ports may have weaker drivers than the base's),
+# the second timing. The final stage writes the outputs.
 FINAL_TOP := $(BUILD)/nolina_rde_final
 FINAL_TOP_START := $(TOP)/6_final.odb
 FINAL_TOP_VIEWS := $(FINAL_SLICE_VIEWS)/rde_slice.lef $(addprefix $(FINAL_SLICE_VIEWS)/rde_slice_,SS.lib TT.lib FF.lib)
@@ -130,14 +131,15 @@ TOP := $(FINAL_TOP)
 override SLICE_VIEWS := $(FINAL_SLICE_VIEWS)
 TOP_VIEWS := $(FINAL_TOP_VIEWS)
 TOP_LEVEL := $(TOP_SETUP) $(TOP_SDC) $(TOP_VIEWS)
-$(eval $(call top_stage,5_5_eco,flow/lib/eco.tcl,$(FINAL_TOP_START)))
+$(eval $(call top_stage,5_4_design,flow/lib/eco_design.tcl,$(FINAL_TOP_START)))
+$(eval $(call top_stage,5_5_eco,flow/lib/eco.tcl,$(FINAL_TOP)/5_4_design.odb))
 $(eval $(call top_stage,6_final,flow/lib/final.tcl,$(FINAL_TOP)/5_5_eco.odb))
 TOP := $(base_top)
 override SLICE_VIEWS := $(base_slice_views)
 TOP_VIEWS := $(base_top_views)
 TOP_LEVEL := $(base_top_level)
 
-$(FINAL_TOP)/5_5_eco.odb: $(FINAL_TOP)/slice_lef.same
+$(FINAL_TOP)/5_4_design.odb: $(FINAL_TOP)/slice_lef.same
 $(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
 
 # The top's GDS rule with the final slice's views and GDS.
