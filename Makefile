@@ -171,9 +171,16 @@ early-slice: $(SLICE)/3_4_detail_place.odb
 
 # The whole sign-off of the slice, from whatever the checkout has to build. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
+# Whole runs take a lock in turn, so that one runs at a time while layouts and own checks are
+# built beside it. Inside `make signoff` a failed run is written to SIGNOFF_FAILED and the
+# targets after it go on; the target fails at the end.
 SIGNOFF_ARGS ?=
+SIGNOFF_FAILED ?=
+# $(call signoff_run,CONFIG)
+signoff_run = mkdir -p $(BUILD); flock $(BUILD)/.signoff.lock signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS) \
+  $(if $(SIGNOFF_FAILED),|| echo $(1) >> $(SIGNOFF_FAILED))
 signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
-	signoff run signoff/rde_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/rde_slice.toml)
 
 # TOP LEVEL
 # The top's own stages and checks come from its rules, which add themselves to these lists.
@@ -200,12 +207,24 @@ SIGNOFF_TARGETS := signoff-slice
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
-# Each level's sign-off runs even when an earlier one fails, and the own checks read their
-# outputs, so they come after the base's. The final revision follows with its sign-off, the
-# match check and the hand-off views of both revisions. The target fails if any part failed.
+# Every level of both revisions, their sign-off runs one at a time, the own checks of each
+# revision once its runs have ended (they read their outputs), the match check and the
+# hand-off views. Layouts build beside the runs. Each run goes on when another failed; the
+# target fails if any part failed.
+SIGNOFF_JOBS ?= 3
 signoff:
-	$(MAKE) --no-print-directory -k $(SIGNOFF_TARGETS) own-checks $(FINAL_SIGNOFF_TARGETS) match-check \
-	  handoff-base handoff-final
+	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) SIGNOFF_FAILED=$(CURDIR)/$(BUILD)/signoff.failed signoff-all; \
+	  status=$$?; if test -s $(BUILD)/signoff.failed; then echo "sign-off failed: `cat $(BUILD)/signoff.failed`"; status=1; fi; \
+	  exit $$status
+
+.PHONY: signoff-all own-checks-after-base own-checks-after-final
+signoff-all: $(SIGNOFF_TARGETS) $(FINAL_SIGNOFF_TARGETS) own-checks-after-base own-checks-after-final match-check \
+  handoff-base handoff-final
+own-checks-after-base: $(SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory -k -j 1 own-checks
+own-checks-after-final: $(FINAL_SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory -k -j 1 own-checks-final
 
 design-json-slice:
 	$(PYTHON) designs/rde_slice.py

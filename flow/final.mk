@@ -163,11 +163,11 @@ gds-top-final: $(FINAL_TOP)/6_final.gds
 # The top's netlist is the base's.
 signoff-slice-final: $(FINAL_SLICE_GDS) $(FINAL_SLICE)/6_final.def $(FINAL_SLICE_NETLIST) $(SLICE)/6_final.def \
   check-design-json-final
-	signoff run signoff/rde_slice_final.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/rde_slice_final.toml)
 
 signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(TOP_NETLIST) $(FINAL_TOP_VIEWS) $(FINAL_SLICE_GDS) \
   $(TOP)/6_final.def check-design-json-final
-	signoff run signoff/nolina_rde_final.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(call signoff_run,signoff/nolina_rde_final.toml)
 
 FINAL_SIGNOFF_TARGETS := signoff-slice-final signoff-top-final
 
@@ -180,4 +180,3 @@ own-checks-final:
 	  OWN_SLICE_SIGNOFF=$(BUILD)/signoff/rde_slice_final OWN_TOP_SIGNOFF=$(BUILD)/signoff/nolina_rde_final \
 	  OWN_SLICE_SCAN_REPORT=$(FINAL_SLICE)/reports/scan_chains.rpt SLICE_VIEWS=$(FINAL_SLICE_VIEWS)
 
-FINAL_SIGNOFF_TARGETS += own-checks-final
