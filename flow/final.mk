@@ -142,8 +142,9 @@ TOP_LEVEL := $(base_top_level)
 $(FINAL_TOP)/5_4_design.odb: $(FINAL_TOP)/slice_lef.same
 $(FINAL_TOP)/6_final.def $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.spef: $(FINAL_TOP)/6_final.odb
 
-# The top's GDS rule with the final slice's views and GDS.
-$(FINAL_TOP)/gds.key: FORCE
+# The top's GDS rule with the final slice's views and GDS. The key hashes the slice's GDS, so
+# that comes first.
+$(FINAL_TOP)/gds.key: FORCE $(FINAL_SLICE_GDS)
 	@$(call update_key,flow/lib/gds_merge.py flow/final.mk $(TOP_SETUP) $(FINAL_SLICE_GDS),)
 
 $(FINAL_TOP)/6_final.gds: private override SLICE_VIEWS := $(FINAL_SLICE_VIEWS)

@@ -82,7 +82,7 @@ image-top: $(TOP)/reports/final.png
 SLICE_GDS ?= $(SLICE)/6_final.gds
 top_setting = $$(echo 'source $(TOP_SETUP); puts [concat $(1)]' | SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) tclsh)
 
-$(TOP)/gds.key: FORCE
+$(TOP)/gds.key: FORCE $(SLICE_GDS)
 	@$(call update_key,flow/lib/gds_merge.py flow/nolina_rde/rules.mk $(TOP_SETUP) $(SLICE_GDS),)
 
 $(TOP)/6_final.gds: $(TOP)/gds.key $(TOP)/6_final.def
