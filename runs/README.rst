@@ -9,7 +9,7 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r3b.
+and its record check compares later runs with it. It now holds release-r4.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +344,58 @@ and its record check compares later runs with it. It now holds release-r3b.
      - unchanged outline, 61,460 cells
      - 2026-12-23
      - 964c16d
+   * - `release-r4 <release-r4.rst>`_
+     - slice, from a clean checkout
+     - whole sign-off (PASS), own checks (PASS)
+     - +25.6 (sign-off +30.5)
+     - 0
+     - +3.9 (sign-off +3.6)
+     - 0
+     - 0
+     - 5,788 (50.5%), 23,818 cells
+     - 2026-12-23
+     - 8092975, release 1.0
+   * - `release-r4 <release-r4.rst>`_
+     - top, from a clean checkout
+     - whole sign-off (PASS), own checks (PASS)
+     - +34.5 (sign-off +39.6)
+     - 0
+     - +7.8 (sign-off +7.7)
+     - 20 over the adjusted capacity, none over the tracks
+     - 0
+     - 60,752 (77%), 61,423 cells
+     - 2026-12-23
+     - 8092975, release 1.0
+   * - `release-r4 <release-r4.rst>`_
+     - final slice, from the base floorplan
+     - whole sign-off (PASS), own checks (PASS)
+     - +28.1 (sign-off +42.4)
+     - 0
+     - +5.6 (sign-off +5.2)
+     - 0
+     - 0
+     - 5,976 (52.2%), 25,164 cells
+     - 2026-12-23
+     - 8092975, release 1.0
+   * - `release-r4 <release-r4.rst>`_
+     - final top, electrical and timing ECO of the base top
+     - whole sign-off (PASS), own checks (PASS)
+     - +9.1 (sign-off +13.8)
+     - 0
+     - +7.8 (sign-off +7.7)
+     - not run (incremental)
+     - 0
+     - unchanged outline, 61,461 cells
+     - 2026-12-23
+     - 8092975, release 1.0
+   * - `x5 <release-r4.rst>`_
+     - top, the slice's model of each corner (c6d1845)
+     - routed, sign-off slack and electrical (PASS)
+     - +37.3 (sign-off +49.6)
+     - 0
+     - +5.2 (sign-off +5.2)
+     - not read
+     - 0
+     - 60,555 cells without taps and fill
+     - 2026-12-23
+     - 3484f15 with c6d1845

@@ -245,3 +245,7 @@ Not done in this run
   release-r3b, not by one ``make signoff`` from a clean checkout, so no
   release is named.
 - The final top's slew miss is not repaired.
+
+Both were done in run release-r4 (``release-r4.rst``): the final top's flow
+gained an electrical ECO stage, and one ``make signoff`` from a clean
+checkout of commit 8092975 signed off both revisions as release 1.0.

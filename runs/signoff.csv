@@ -24,7 +24,7 @@ nolina_rde_final,bench_elements_per_cycle,64
 nolina_rde_final,bench_idle_end_ns,12717.5
 nolina_rde_final,bench_idle_start_ns,9717.5
 nolina_rde_final,bench_latency_cycles,12
-nolina_rde_final,cell_area_um2,9726.9
+nolina_rde_final,cell_area_um2,9726.97
 nolina_rde_final,core_area_um2,79315.5
 nolina_rde_final,die_area_um2,80572.4
 nolina_rde_final,excepted_endpoints,336
@@ -36,7 +36,7 @@ nolina_rde_final,power_mw,169.798
 nolina_rde_final,setup_slack_ns,0.013836
 nolina_rde_final,synth_cells,47157
 nolina_rde_final,timed_endpoints,59380
-nolina_rde_final,wire_length_um,888486
+nolina_rde_final,wire_length_um,888487
 rde_slice,bench_busy_end_ns,9482.5
 rde_slice,bench_busy_start_ns,1692.5
 rde_slice,bench_elements_per_cycle,64
