@@ -299,19 +299,19 @@ The figures below rest on these views and are therefore estimates.
      - rests on
    * - slice setup at SS and hold at FF, routed
      - base +30.5 ps, +3.6 ps; final +42.4 ps, +5.2 ps
-     - release-r3b, final-r1
+     - release-r4
      - the typical register-file view at SS and FF
    * - top setup at SS and hold at FF, routed
-     - base +39.6 ps, +7.7 ps
-     - release-r3b
+     - base +39.6 ps, +7.7 ps; final +13.8 ps, +7.7 ps
+     - release-r4
      - the slices' timing models and the typical table view
    * - flat timing across the hierarchy
-     - base, worst slack +3.6 ps
-     - release-r3b
+     - worst slack base +3.6 ps, final +5.2 ps
+     - release-r4
      - the typical SRAM views at SS and FF
    * - insertion delay of the slice's clock tree
      - base 193 ps at SS, final 196 ps at SS
-     - release-r3b, final-r1
+     - release-r4
      - the slice's timing models
 
 The top's slack leaves out the paths inside the slices, which only the flat
