@@ -160,7 +160,9 @@ figures it changed name it.
        +2.9 ps, 5,870 buffers. Release-r1: passed, port skew 12.2 ps, hold
        +3.6 ps, 2,764 buffers. Mended top: passed, port skew 5.6 ps.
        Release-r3b: passed, port skew 6.5 ps, hold +7.7 ps, 2,684 cells at
-       the tree.
+       the tree. Release-r4 (release 1.0): the same layout and figures.
+       Trial x5 (each corner's slice model, not in the release): hold cells
+       of all stages 2,836 against 3,580, sign-off hold +5.2 ps.
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a
