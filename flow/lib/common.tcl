@@ -2,12 +2,14 @@ source $::env(FLOW_SETUP)
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
-# Placement works at the slow corner alone; later stages name the fast one too.
+# Placement works at the slow corner alone; later stages name the fast one too. A macro with
+# views at each corner (the slice at the top) is read at that corner's view.
 proc read_liberties {{corners slow}} {
   if {[llength $corners] > 1} { define_corners {*}$corners }
   foreach corner $corners {
     set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    foreach lib [concat [set ::libs_$corner] $::macro_libs] { read_liberty {*}$option $lib }
+    set macros [expr {[info exists ::macro_libs_$corner] ? [set ::macro_libs_$corner] : $::macro_libs}]
+    foreach lib [concat [set ::libs_$corner] $macros] { read_liberty {*}$option $lib }
   }
 }
 
