@@ -36,8 +36,8 @@ The port budgets below are counted from the mean arrival of the clock at the
 block's port registers, not from its clock pin. The chip's clock tree must
 therefore drive ``core_clk`` early by the block's insertion delay, so that the
 block's port registers are clocked with the logic on the other side of each
-link. The engine has no timing view of its own yet (section Hand-off views),
-so its insertion delay is to be read from the top's clock tree run.
+link. The engine's timing models (section Hand-off views) count that
+insertion delay into their arcs.
 
 Resets
 ------
@@ -230,6 +230,15 @@ chip can take either.
      - the routed engine, with the four slices' layout and the kit's cells
        merged in
      - the chip's layout, DRC and LVS
+   * - ``nolina_rde.lef``
+     - abstract of the engine: outline, pins, the supply straps on M9 and
+       blockages on every layer
+     - placing the engine in the chip
+   * - ``nolina_rde_SS.lib``, ``nolina_rde_TT.lib``, ``nolina_rde_FF.lib``
+     - timing models of the engine, one for each corner, from its ports to
+       its first registers and from its last registers to its ports, with
+       the clock insertion in the arcs
+     - timing of the chip with the engine as a block
    * - ``rde_slice.gds``
      - the routed slice alone
      - checks of the slice, which the engine's GDS already holds
@@ -274,8 +283,12 @@ A few properties of these files matter to the chip.
   at the port registers from a procedure of the sign-off command, which must
   be loaded before they are read.
 
-The engine's own abstract and timing models are not among the views yet. The
-chip needs both to place the engine and to time it as a block.
+- The engine's views are written like the slice's: from the routed
+  database, one corner a session, each with the slice's timing model of the
+  same corner, and from constraints without the port drivers, which a
+  timing model would otherwise count into every arc. The models describe
+  functional operation; they leave out the constraints' exceptions between
+  the two clocks, which concern paths inside the engine only.
 
 Estimates
 ---------

@@ -6,7 +6,10 @@ set tag [dict get {slow SS typical TT fast FF} $corner]
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 read_db $::env(FLOW_IN)
-foreach lib [concat [set libs_$corner] $macro_libs] { read_liberty $lib }
+# A macro with a view at each corner (the slice at the top) is read at this corner's view.
+set corner_macro_libs $macro_libs
+if {[info exists macro_libs_$corner]} { set corner_macro_libs [set macro_libs_$corner] }
+foreach lib [concat [set libs_$corner] $corner_macro_libs] { read_liberty $lib }
 
 # The views are timed without the port drivers of the constraints, which a timing model would
 # count into every arc; the top brings its own drivers.
