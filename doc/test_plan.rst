@@ -215,16 +215,13 @@ and every proof is run on its control too, which must fail at a port check.
        k-induction depth 8 (10 s). Control
        ``sum_valid_low`` fails at step 5.
    * - ``land_slot`` loaded in every cycle but the one in which half 1 lands
-     - open. By reading: the normalizer's last read before half 1 is always
-       half 0 of the same block, so the register already holds that slot. A
-       bounded run of the slice miter (``norm_miter``, ``abc bmc3``) finds no
-       difference through step 12 and did not reach its depth of 25 in the
-       time; control ``land_slot_never`` fails at step 9.
+     - proven equal at the normalizer's outputs under the ``land_flow``
+       invariants, k-induction depth 10 (``land_slot_miter``, 76 s). The
+       invariants are proven but for one group (below). Control
+       ``land_slot_never`` fails at ``result_slot`` at step 9.
    * - ``land_tag`` loaded in every cycle but the one in which half 1 lands
-     - open. By reading: it holds the tag of the same slot, and that tag
-       changes only with a claim, which cannot come before the block's
-       result has left. Bounded as above, through step 11; control
-       ``land_tag_never`` fails at step 9.
+     - proven equal in the same way (``land_tag_miter``, 53 s). Control
+       ``land_tag_never`` fails at ``result_header`` at step 9.
 
 The pipeline proofs assume the rules of ``acc_rules.sv`` at the pipeline's
 inputs: a valid beat or a read comes with an offer, a later beat reads, a row
@@ -246,6 +243,28 @@ needs the two copies' registers tied by auxiliary invariants and the head of
 the completion queue held from the read of half 0 to the read of half 1.
 The last needs the queue never to hold more than 64 slots, which rests on
 per-slot invariants from the claim and C rules that we have not written.
+
+``land_miter`` compares the slice's normalizer with a copy that carries
+the mutant, with the registers that have no reset starting equal in both.
+It assumes the invariants that ``land_flow`` states on the slice with its
+macros cut, under the rules of ``slice_inputs.sv``: half 1 of a block is
+read right after its half 0, and no claim of the block's slot comes before
+half 1 lands, so the mutant's register already holds the right slot and tag
+when half 1 lands. ``land_flow`` tracks which slots are queued and where in
+the completion queue each one stands, and keeps running counts of the queued
+and open slots, which bound the queue to 64 slots and hold C while a block
+is open. Its invariants fall into 16 groups, each proven by 1-induction
+under all groups in the cycle before, which is sound once every group
+passes. Fourteen groups pass in 12 to 180 s. The group that ties every
+queue entry between the read pointer and the fill level to a queued slot
+(``land_flow_entries`` and ``land_flow_entries_high``, split at entry 32)
+ran past 15 minutes in every attempt, so the two results hold only under
+that group until it is proven. A fact that gives the head entry directly
+(a filled queue has its head slot queued at the read pointer) is the next
+step we would try. The ``land_flow`` groups have no control mutants of
+their own, and the miter controls show only that the assumed invariants
+admit real landings. The bounded runs ``land_slot`` and ``land_tag`` of
+``norm_miter`` stay in ``make proofs`` for comparison.
 
 The earlier proofs reported the ``sum_row`` and ``sum_valid`` mutants
 different because they treated the macro pins as ports. ``acc_miter`` keeps

@@ -32,6 +32,8 @@ ACC_MITER = ACC + ["tests/proofs/acc_miter.sv"]
 FIT = ACC + ["rtl/rde_slice_fit.sv", "tests/proofs/fit_check.sv"]
 RULES = SLICE + ["tests/proofs/acc_rules.sv", "tests/proofs/rules_check.sv"]
 NORM_MITER = SLICE + ["tests/proofs/norm_miter.sv"]
+LAND_FLOW = SLICE + ["tests/proofs/land_flow.sv"]
+LAND_MITER = LAND_FLOW + ["tests/proofs/land_miter.sv"]
 
 PROOFS = {
     "fit_sum23": ("fit_check", FIT, "fit_sum23_low", ("induction", 8), True, ""),
@@ -40,6 +42,24 @@ PROOFS = {
     "acc_rules": ("rules_check", RULES, None, ("induction", 3), True, ""),
     "land_slot": ("norm_miter", NORM_MITER, "land_slot_inverted", ("bounded", 25), True, ""),
     "land_tag": ("norm_miter", NORM_MITER, "land_tag_inverted", ("bounded", 25), True, ""),
+    "land_flow_queue": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=0"),
+    "land_flow_entries": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=1"),
+    "land_flow_queued_chain": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=2"),
+    "land_flow_queued_bounds": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=3"),
+    "land_flow_open": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=4"),
+    "land_flow_full": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=5"),
+    "land_flow_held": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=6"),
+    "land_flow_open_chain": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=7"),
+    "land_flow_open_bounds": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=8"),
+    "land_flow_pipeline": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=9"),
+    "land_flow_popped": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=10"),
+    "land_flow_apart": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=11"),
+    "land_flow_busy": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=12"),
+    "land_flow_released": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=13"),
+    "land_flow_head": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=14"),
+    "land_flow_entries_high": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=15"),
+    "land_slot_miter": ("land_miter", LAND_MITER, "land_slot_inverted", ("induction", 10), True, ""),
+    "land_tag_miter": ("land_miter", LAND_MITER, "land_tag_inverted", ("induction", 10), True, "-G MUTANT_TAG=1"),
 
     # control mutants that change a port
     "fit_sum23_control": ("fit_check", FIT, "fit_sum23_high", ("induction", 8), False, ""),
@@ -47,6 +67,10 @@ PROOFS = {
     "sum_valid_control": ("acc_miter", ACC_MITER, "sum_valid_low", ("induction", 8), False, "-G CHECK_MUTANT=0"),
     "land_slot_control": ("norm_miter", NORM_MITER, "land_slot_never", ("bounded", 25), False, ""),
     "land_tag_control": ("norm_miter", NORM_MITER, "land_tag_never", ("bounded", 25), False, ""),
+    "land_slot_miter_control": ("land_miter", LAND_MITER, "land_slot_never", ("induction", 10), False,
+                                "-G CHECK_MUTANT=0"),
+    "land_tag_miter_control": ("land_miter", LAND_MITER, "land_tag_never", ("induction", 10), False,
+                               "-G MUTANT_TAG=1 -G CHECK_MUTANT=0"),
 }
 
 ENGINES = {
