@@ -23,7 +23,8 @@ puts "eco: before, setup $setup hold $hold"
 
 # The hold repair also pads ends that meet the margin narrowly (a trial at 6 ps gave 481 buffers
 # for 20 ends under it), so the stage edits nothing while both checks keep their margins.
-if {$setup >= 0 && $hold >= $eco_hold_margin} {
+set setup_goal [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+if {$setup >= $setup_goal && $hold >= $eco_hold_margin} {
   puts "eco: no violation, the routed database passes on"
   save_stage
   exit
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$setup < 0} { repair_timing -setup -setup_margin 0 -max_utilization $max_utilization }
+if {$setup < $setup_goal} { repair_timing -setup -setup_margin $setup_goal -max_utilization $max_utilization }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

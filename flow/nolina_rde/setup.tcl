@@ -152,6 +152,10 @@ set fill_cells [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLER
 
 # ECO
 set eco_hold_margin 2
+# The flow times the slices by their models, and flat timing of the slices' netlists read a path
+# into a slice's scan input 8.6 ps worse than the model did (release-r5, final top). Setup
+# repair at the ECO therefore keeps 15 ps in hand.
+set eco_setup_margin 15
 set rcx_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
 set cell_gds [lmap tag $vt_tags { file join $platform gds asap7sc7p5t_28_${tag}_220121a.gds }]
