@@ -9,7 +9,8 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r4.
+and its record check compares later runs with it. It now holds release-r5,
+and release-r5b for the final top.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +400,58 @@ and its record check compares later runs with it. It now holds release-r4.
      - 60,555 cells without taps and fill
      - 2026-12-23
      - 3484f15 with c6d1845
+   * - `release-r5 <release-r5.rst>`_
+     - slice, from a clean checkout
+     - whole sign-off (PASS), own checks (PASS)
+     - +25.6 (sign-off +30.5)
+     - 0
+     - +3.9 (sign-off +3.6)
+     - 0
+     - 0
+     - 5,788 (50.5%), 23,818 cells
+     - 2026-12-24
+     - a33d38d
+   * - `release-r5 <release-r5.rst>`_
+     - top, the slice's model of each corner
+     - whole sign-off (PASS), own checks (PASS)
+     - +37.3 (sign-off +49.6)
+     - 0
+     - +5.2 (sign-off +5.2)
+     - 20 over the adjusted capacity, none over the tracks
+     - 0
+     - 60,707 (77%), 60,549 cells
+     - 2026-12-24
+     - a33d38d
+   * - `release-r5 <release-r5.rst>`_
+     - final slice, from the base floorplan
+     - whole sign-off (PASS), own checks (PASS)
+     - +28.1 (sign-off +42.4)
+     - 0
+     - +5.6 (sign-off +5.2)
+     - 0
+     - 0
+     - 5,976 (52.2%), 25,164 cells
+     - 2026-12-24
+     - a33d38d
+   * - `release-r5 <release-r5.rst>`_
+     - final top, ECO of the base top
+     - whole sign-off (PASS), own checks (flat timing -1.5 ps)
+     - +1.8 (sign-off +7.1)
+     - 0
+     - +6.4 (sign-off +6.4)
+     - not run (incremental)
+     - 0
+     - 60,733 (77%), 60,899 cells
+     - 2026-12-24
+     - a33d38d
+   * - `release-r5b <release-r5.rst>`_
+     - final top, ECO with 15 ps of setup in hand
+     - whole sign-off (PASS), own checks (PASS)
+     - +17.3 (sign-off +11.3)
+     - 0
+     - +6.4 (sign-off +6.4)
+     - not run (incremental)
+     - 0
+     - 60,733 (77%), 60,899 cells
+     - 2026-12-24
+     - f686b48, release 1.1
