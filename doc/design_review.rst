@@ -152,8 +152,9 @@ figures it changed name it.
        buffers out of the trunk, which cuts the latency at SS from 508 to
        412 ps, but the tree stage still adds 2,684 hold cells, 1,431 of them
        on the ingress inputs, since each input bit still needs at least one
-       delay cell. Reading each corner's slice model in the flow (run x4)
-       cuts the tree stage's cells to 2,116. Open: a latch ahead of each
+       delay cell. The flow reads each corner's slice model since
+       release-r5, which takes the top's hold cells from 3,580 to 2,836,
+       1,600 of them on the ingress inputs. Open: a latch ahead of each
        capture register would remove the padding.
      - top-r5 and release-r1 (sign-off clocks and slack checks; the tree
        stage's hold repair count). Top-r5: passed, port skew 8.8 ps, hold
@@ -161,8 +162,10 @@ figures it changed name it.
        +3.6 ps, 2,764 buffers. Mended top: passed, port skew 5.6 ps.
        Release-r3b: passed, port skew 6.5 ps, hold +7.7 ps, 2,684 cells at
        the tree. Release-r4 (release 1.0): the same layout and figures.
-       Trial x5 (each corner's slice model, not in the release): hold cells
-       of all stages 2,836 against 3,580, sign-off hold +5.2 ps.
+       Trial x5 (each corner's slice model): hold cells of all stages 2,836
+       against 3,580, sign-off hold +5.2 ps. Release-r5 (release 1.1, each
+       corner's slice model): passed, port skew 6.8 ps, hold +5.2 ps, 2,836
+       hold cells.
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a

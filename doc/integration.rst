@@ -312,23 +312,26 @@ The figures below rest on these views and are therefore estimates.
      - rests on
    * - slice setup at SS and hold at FF, routed
      - base +30.5 ps, +3.6 ps; final +42.4 ps, +5.2 ps
-     - release-r4
+     - release-r5
      - the typical register-file view at SS and FF
    * - top setup at SS and hold at FF, routed
-     - base +39.6 ps, +7.7 ps; final +13.8 ps, +7.7 ps
-     - release-r4
+     - base +49.6 ps, +5.2 ps; final +11.3 ps, +6.4 ps
+     - release-r5, final top release-r5b
      - the slices' timing models and the typical table view
    * - flat timing across the hierarchy
-     - worst slack base +3.6 ps, final +5.2 ps
-     - release-r4
+     - worst slack base +3.6 ps, final +2.6 ps
+     - release-r5, final release-r5b
      - the typical SRAM views at SS and FF
    * - insertion delay of the slice's clock tree
      - base 193 ps at SS, final 196 ps at SS
-     - release-r4
+     - release-r5
      - the slice's timing models
 
 The top's slack leaves out the paths inside the slices, which only the flat
-timing sees. The engine's parasitics are extracted with the slices as their
+timing sees. In release-r5, flat timing also read one path into a slice's
+scan input 8.6 ps worse than the slice's model, so the top's ECO keeps 15 ps
+of setup in hand. A chip that times the engine by its models should keep a
+like margin on paths into the engine. The engine's parasitics are extracted with the slices as their
 abstract, which holds no wiring, so the parasitics of the nets that cross the
 slices on M7 are estimates as well.
 
