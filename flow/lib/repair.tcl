@@ -5,6 +5,25 @@ estimate_parasitics -placement
 
 # PORTS AND NETS
 buffer_ports
+
+# A level may give some inputs a delay cell as their port buffer, where each input needs one for hold.
+if {[info exists port_delay_inputs]} {
+  set delay_master [[ord::get_db] findMaster $port_delay_cell]
+  set delay_buffers {}
+  foreach port [get_ports $port_delay_inputs] {
+    if {[get_property $port direction] ne "input"} continue
+    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set buffers [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
+      error "[get_full_name $port] has no lone port buffer: [lmap inst $buffers { list [$inst getName] [[$inst getMaster] getName] }]"
+    }
+    [lindex $buffers 0] swapMaster $delay_master
+    lappend delay_buffers [[lindex $buffers 0] getName]
+  }
+  set_dont_touch [get_cells $delay_buffers]
+  puts "port buffers: [llength $delay_buffers] inputs take $port_delay_cell"
+}
 repair_design -max_utilization $max_utilization
 
 # SETUP

@@ -242,6 +242,27 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# BUFFER RECOVERY
+# Placement repaired the whole netlist at once against a 574 ps miss, and its buffers stayed on
+# paths that now meet setup by hundreds of picoseconds. Buffers with that much setup slack and
+# enough hold slack come out again; design repair then restores slew and load, and setup repair
+# what the removal cost.
+set spare {}
+foreach cell [get_cells -filter "name =~ rebuffer*"] {
+  set pin [get_pins [get_full_name $cell]/Y]
+  if {[get_property $pin slack_max] > $recover_setup_slack && [get_property $pin slack_min] > $recover_hold_slack} {
+    lappend spare [get_full_name $cell]
+  }
+}
+puts "buffer recovery: [llength $spare] buffers with over $recover_setup_slack ps of setup slack"
+if {[llength $spare]} {
+  remove_buffers {*}$spare
+  repair_design -max_utilization $max_utilization
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+}
+
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

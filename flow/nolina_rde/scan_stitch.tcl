@@ -21,6 +21,41 @@ proc serpentine {flops band} {
   lmap entry [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] { lindex $entry 3 }
 }
 
+# The clock gate nearest a register on its clock path, or the clock port for a free register.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set through [$driver getInst]
+    if {[$through findITerm GCLK] ne "NULL"} { return [$through getName] }
+    set input [$through findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "[$inst getName] has no clock source"
+}
+
+# Flops behind one clock gate follow each other, so that a shift path starts and ends on the
+# same branch of the tree. Across branches the shift paths met hold only with a delay cell each
+# (1,230 in release-r5). The groups run from north to south, each as a serpentine.
+proc by_gate {flops band} {
+  set groups [dict create]
+  foreach flop $flops { dict lappend groups [clock_gate $flop] $flop }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach flop $members { incr sum [lindex [centre $flop] 1] }
+    lappend keyed [list [expr {-$sum / [llength $members]}] $gate $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    lappend order {*}[lreverse [serpentine [lindex $entry 2] $band]]
+  }
+  return $order
+}
+
 proc port_net {name} {
   set port [$::block findBTerm $name]
   if {$port eq "NULL"} { error "no port $name" }
@@ -197,7 +232,7 @@ foreach entry $exits index [lsearch -all $exits *] {
   set in_net [port_net $out_port]
   set out_term [port_buffer [string trim [string range $out_port 8 end] {[]}]]
   set group [lrange $by_x [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
-  puts $report [stitch "$port through $slice_name" $in_net [lreverse [serpentine $group $band]] $out_term core_clk]
+  puts $report [stitch "$port through $slice_name" $in_net [by_gate $group $band] $out_term core_clk]
 }
 
 # RING CHAIN

@@ -121,11 +121,23 @@ set place_timing_driven 1
 set routing_layers M2-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*}
 
+# PORT BUFFERS
+# The ingress budget's minimum delay of 0 counts from the mean clock arrival, so the derate on
+# that arrival and the uncertainty ask for about 40 ps at FF between each ingress pin and its
+# capture register. A port buffer gave about 20 ps there, so every input took one or two hold
+# cells behind it. Its port buffer is the largest delay cell instead, about 41 ps at FF.
+set port_delay_inputs {ing*}
+set port_delay_cell HB4xp67_ASAP7_75t_R
+
 # REPAIR
 set setup_margin 0.0
 # The repair counts the slices and tables as used area, so the top's bound sits higher than the
 # slice's although the strip and channels are no fuller.
 set max_utilization 95
+
+# Buffers from placement repair that the tree's timing no longer needs.
+set recover_setup_slack 250
+set recover_hold_slack 20
 
 # CLOCK TREE
 # The trunk to the slices' root gates and the strip's root is placed by hand, and the tree
@@ -135,7 +147,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set table_clock_pin clk
-set hold_margin 5
+# Placement estimates read the ingress hold paths up to 20 ps worse than extraction, and a
+# margin of 5 ps after the tree padded about 400 inputs that extraction then met. Hold after the
+# tree therefore mends only real misses, as at global route.
+set hold_margin -0.01
 # The delay cells fall under the fractional-drive bar above, but give hold repair the most
 # delay for their area.
 set hold_cells {HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
