@@ -208,9 +208,9 @@ SIGNOFF_TARGETS := signoff-slice
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
 # Every level of both revisions, their sign-off runs one at a time, the own checks of each
-# revision once its runs have ended (they read their outputs), the match check and the
-# hand-off views. Layouts build beside the runs. Each run goes on when another failed; the
-# target fails if any part failed.
+# revision once its runs have ended (they read their outputs), the match check, the hand-off
+# views and the check of their SDC. Layouts build beside the runs. Each run goes on when
+# another failed; the target fails if any part failed.
 SIGNOFF_JOBS ?= 3
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff.failed
@@ -220,7 +220,7 @@ signoff:
 
 .PHONY: signoff-all own-checks-after-base own-checks-after-final
 signoff-all: $(SIGNOFF_TARGETS) $(FINAL_SIGNOFF_TARGETS) own-checks-after-base own-checks-after-final match-check \
-  handoff-base handoff-final
+  handoff-base handoff-final handoff-sdc-check-base handoff-sdc-check-final
 own-checks-after-base: $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k -j 1 own-checks
 own-checks-after-final: $(FINAL_SIGNOFF_TARGETS)

@@ -279,9 +279,8 @@ A few properties of these files matter to the chip.
 - The engine's SPEF is extracted from the routed top when the views are
   gathered, and it stops at the slices' pins. The slices' own nets come from
   their SPEF, read once under each slice instance.
-- The constraint files are Tcl for the timer. They take the mean clock arrival
-  at the port registers from a procedure of the sign-off command, which must
-  be loaded before they are read.
+- The constraint files are plain SDC and need nothing of the sign-off
+  command (section Hand-off constraints).
 
 - The engine's views are written like the slice's: from the routed
   database, one corner a session, each with the slice's timing model of the
@@ -289,6 +288,44 @@ A few properties of these files matter to the chip.
   timing model would otherwise count into every arc. The models describe
   functional operation; they leave out the constraints' exceptions between
   the two clocks, which concern paths inside the engine only.
+
+Hand-off constraints
+--------------------
+
+The project's constraints count each port budget from the mean clock arrival
+at the port registers, and they take that arrival from a procedure of the
+sign-off command. The hand-off SDC files are therefore not copies of them.
+For each level and mode we open the routed database with its parasitics and
+the Liberty of the slow and fast corners. At the top, the slices are read by
+their timing models of the same revision. We read the project's constraints
+there with the clock tree built and write them out again as plain SDC.
+
+- Each budget names, with ``-reference_pin``, the register clock pin that the
+  procedure chose, the one nearest the mean arrival at every corner. We keep
+  this form rather than add the arrival to the delays, because the arrival
+  differs between corners and between early and late timing, and the chip's
+  timer then takes it at its own corner.
+- The files state their units, ps and fF, with ``set_units``. A timer that
+  works in other units warns instead of scaling the numbers.
+- The clocks are propagated, and the instance derates and exceptions are
+  written out on the objects they matched.
+- The driving cells and derated library cells name no library, as in the
+  project's constraints, so a timer that loads one corner's libraries alone
+  reads the files too.
+- The reference pins are pins of the routed netlists. A netlist change that
+  renames those registers needs the files written again.
+
+``make handoff-sdc-check-base`` and ``make handoff-sdc-check-final`` check
+them, and ``make signoff`` runs both. For each level and mode, a fresh session
+reads the routed netlist, the Liberty of each corner, the parasitics and the
+hand-off SDC, and loads nothing of the sign-off command. The check fails if
+the timer reports anything while it reads the SDC, if a line is not a plain
+SDC command, or if the worst setup or hold slack at the slow or fast corner
+differs by more than 1 ps from the flow's timing of the same database under
+the project's constraints. A missing file or figure fails it too.
+``make handoff-sdc-check-bad`` gives the check four hand-edited copies of the
+slice's functional SDC and passes only when each of them fails for its own
+reason.
 
 Estimates
 ---------

@@ -7,6 +7,34 @@ TOP_FINAL ?= $(BUILD)/nolina_rde_final
 
 handoff_copy = @mkdir -p $(@D); from=$(filter-out FORCE,$^); cmp -s $$from $@ || cp $$from $@
 
+# CONSTRAINTS
+# The project's SDC takes its port budgets from the sign-off command's procedure. The hand-off
+# SDC of each mode is written instead from the level's routed database and parasitics, with the
+# clock tree built, so that it reads in any timer. The writer also records the flow's worst
+# slacks under the project's SDC, which the check compares with a fresh session's.
+HANDOFF_MODES := func shift
+
+# $(call handoff_sdc_write,SETUP,LEVEL_DIR,SLICE_VIEWS), for the mode in $*
+define handoff_sdc_write
+	@mkdir -p $(@D) $(2)/logs $(2)/reports
+	export FLOW_SETUP=$(1) SLICE_VIEWS=$(3) FLOW_IN=$(2)/6_final.odb FLOW_SPEF=$(2)/6_final.spef \
+	  FLOW_REPORTS=$(2)/reports FLOW_MODE=$* FLOW_OUT=$@; \
+	  $(LAYOUT) $(LAYOUT_LOG) $(2)/logs/handoff_sdc_$*.log flow/lib/handoff_sdc.tcl > /dev/null \
+	  || { tail -20 $(2)/logs/handoff_sdc_$*.log; exit 1; }
+	@test -s $@ && test -s $(2)/reports/handoff_sdc_$*.rpt
+endef
+
+# The check reads the level's netlist, Liberty at each corner, parasitics and the hand-off SDC
+# in a session that loads nothing of the sign-off command. The old log goes first, so that a
+# timer that does not start leaves no figures behind.
+# $(call handoff_sdc_check,DESIGN,SETUP,LEVEL_DIR,SLICE_VIEWS,MODE,SDC[,LOG])
+handoff_sdc_check = log=$(or $(7),$(3)/logs/handoff_sdc_check_$(5).log); mkdir -p $$(dirname $$log); rm -f $$log; \
+  export FLOW_SETUP=$(2) SLICE_VIEWS=$(4) FLOW_REPORTS=$(3)/reports FLOW_NETLIST=$(3)/6_final.v \
+    FLOW_SPEF=$(3)/6_final.spef FLOW_SDC=$(6); \
+  $(LAYOUT) $(LAYOUT_LOG) $$log scripts/handoff_sdc/check.tcl > /dev/null || echo "TIMER STATUS $$?" >> $$log; \
+  $(PYTHON) scripts/handoff_sdc/compare.py --name $(1)_$(5) --mode $(5) --sdc $(6) \
+    --flow $(3)/reports/handoff_sdc_$(5).rpt --log $$log
+
 # $(call handoff,REVISION,SLICE_DIR,TOP_DIR)
 define handoff
 handoff_$(1)_slice := $(addprefix $(HANDOFF)/$(1)/,rde_slice.gds rde_slice.lef rde_slice.v \
@@ -31,11 +59,38 @@ $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/nolina_rde_%.spef): $(HANDOFF)/$(1)/nolina_r
 $(HANDOFF_CORNERS:%=$(3)/views/nolina_rde_%.spef): $(3)/views/nolina_rde_%.spef: $(3)/views/nolina_rde_%.lib
 $(3)/views/nolina_rde.lef: $(3)/views/nolina_rde_SS.lib
 
-# constraints
-$$(filter %.sdc,$$(handoff_$(1)_slice) $$(handoff_$(1)_top)): $(HANDOFF)/$(1)/%.sdc: constraints/%.sdc
-
-$$(handoff_$(1)_slice) $$(handoff_$(1)_top): FORCE
+$$(filter-out %.sdc,$$(handoff_$(1)_slice) $$(handoff_$(1)_top)): FORCE
 	$$(handoff_copy)
+
+# constraints
+$(2)/handoff_sdc.key: FORCE
+	@$$(call update_key,flow/lib/common.tcl flow/lib/handoff_sdc.tcl $$(SLICE_LEVEL),)
+
+$(HANDOFF_MODES:%=$(HANDOFF)/$(1)/rde_slice_%.sdc): $(HANDOFF)/$(1)/rde_slice_%.sdc: \
+  $(2)/handoff_sdc.key $(2)/6_final.odb $(2)/6_final.spef
+	$$(call handoff_sdc_write,$$(SLICE_SETUP),$(2),)
+$(HANDOFF_MODES:%=$(2)/reports/handoff_sdc_%.rpt): $(2)/reports/handoff_sdc_%.rpt: $(HANDOFF)/$(1)/rde_slice_%.sdc
+
+# The top is timed with the slice's models of the same revision, so the key hashes them.
+$(3)/handoff_sdc.key: FORCE $(2)/views/rde_slice_SS.lib $(2)/views/rde_slice_FF.lib
+	@$$(call update_key,flow/lib/common.tcl flow/lib/handoff_sdc.tcl $(TOP_SETUP) $(TOP_SDC) $$(filter %.lib,$$^),)
+
+$(HANDOFF_MODES:%=$(HANDOFF)/$(1)/nolina_rde_%.sdc): $(HANDOFF)/$(1)/nolina_rde_%.sdc: \
+  $(3)/handoff_sdc.key $(3)/6_final.odb $(3)/6_final.spef
+	$$(call handoff_sdc_write,$(TOP_SETUP),$(3),$(2)/views)
+$(HANDOFF_MODES:%=$(3)/reports/handoff_sdc_%.rpt): $(3)/reports/handoff_sdc_%.rpt: $(HANDOFF)/$(1)/nolina_rde_%.sdc
+
+# Every mode of both levels is checked, also after one fails.
+.PHONY: handoff-sdc-check-$(1)
+handoff-sdc-check-$(1): $$(filter %.sdc,$$(handoff_$(1)_slice) $$(handoff_$(1)_top)) \
+  $(HANDOFF_MODES:%=$(2)/reports/handoff_sdc_%.rpt) $(HANDOFF_MODES:%=$(3)/reports/handoff_sdc_%.rpt) \
+  $(2)/6_final.v $(2)/6_final.spef $(3)/6_final.v $(3)/6_final.spef
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	  ( $$(call handoff_sdc_check,rde_slice,$$(SLICE_SETUP),$(2),,$$$$mode,$(HANDOFF)/$(1)/rde_slice_$$$$mode.sdc) ) \
+	    || status=1; \
+	  ( $$(call handoff_sdc_check,nolina_rde,$(TOP_SETUP),$(3),$(2)/views,$$$$mode,$(HANDOFF)/$(1)/nolina_rde_$$$$mode.sdc) ) \
+	    || status=1; \
+	done; exit $$$$status
 
 # The engine's views are written from its routed database as the slice's are, one corner a
 # session, with the slice's timing model of that corner: its parasitics stop at the slices'
@@ -61,3 +116,28 @@ endef
 
 $(eval $(call handoff,base,$(SLICE),$(TOP)))
 $(eval $(call handoff,final,$(SLICE_FINAL),$(TOP_FINAL)))
+
+# BAD HAND-OFF SDC
+# Copies of the base slice's functional SDC with one hand edit each: a budget, a port that
+# matches nothing, the sign-off procedure sourced again, and units that are not the numbers'.
+# The target passes only when the check fails on each copy, and for its reason.
+HANDOFF_SDC_BAD := $(BUILD)/handoff_sdc_bad
+# $(call handoff_sdc_expect_failure,CASE,REASON)
+define handoff_sdc_expect_failure
+	@if ( $(call handoff_sdc_check,rde_slice,$(SLICE_SETUP),$(SLICE),,func,$(HANDOFF_SDC_BAD)/$(1).sdc,$(HANDOFF_SDC_BAD)/$(1).timer.log) ) \
+	  > $(HANDOFF_SDC_BAD)/$(1).log; then cat $(HANDOFF_SDC_BAD)/$(1).log; echo "the check passed $(1).sdc"; exit 1; fi
+	@grep -E -q '$(2)' $(HANDOFF_SDC_BAD)/$(1).log && grep -q '^CHECK handoff_sdc_rde_slice_func FAIL' $(HANDOFF_SDC_BAD)/$(1).log \
+	  || { cat $(HANDOFF_SDC_BAD)/$(1).log; echo "the check failed $(1).sdc, but not for its reason"; exit 1; }
+	@grep -E '$(2)|^CHECK' $(HANDOFF_SDC_BAD)/$(1).log
+	@echo "the check fails on $(1).sdc, as it must"
+endef
+
+.PHONY: handoff-sdc-check-bad
+handoff-sdc-check-bad: $(HANDOFF)/base/rde_slice_func.sdc $(SLICE)/reports/handoff_sdc_func.rpt $(SLICE)/6_final.v \
+  $(SLICE)/6_final.spef
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)
+	$(PYTHON) scripts/handoff_sdc/bad_inputs.py --sdc $< --out $(HANDOFF_SDC_BAD)
+	$(call handoff_sdc_expect_failure,budget,^setup at slow: flow)
+	$(call handoff_sdc_expect_failure,unmatched,while reading the SDC: )
+	$(call handoff_sdc_expect_failure,procedure,command source is not plain SDC)
+	$(call handoff_sdc_expect_failure,units,while reading the SDC: )
