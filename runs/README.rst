@@ -455,3 +455,36 @@ and release-r5b for the final top.
      - 60,733 (77%), 60,899 cells
      - 2026-12-24
      - f686b48, release 1.1
+   * - `top-x6 <top-x6.rst>`_
+     - top and final top, release 1.1 rebuilt, layouts only
+     - final
+     - +37.3
+     - 0
+     - +5.2
+     - 21 over the adjusted capacity, none over the tracks
+     - not run
+     - 60,707 (77%), 13,396 added buffers
+     - 2026-12-24
+     - e63b3fc
+   * - `x7a to x7d <top-x7.rst>`_
+     - top, scan order by gate, ingress delay cells, hold margins
+     - final
+     - +35.7 to +41.6
+     - 0
+     - +5.6 to +7.5
+     - not read
+     - not run
+     - 11,269 to 11,759 added buffers
+     - 2026-12-24
+     - uncommitted trials of 89a0913
+   * - `x7e <top-x7.rst>`_
+     - top, x7c with buffer recovery after the tree
+     - final
+     - +43.6
+     - 0
+     - +5.0
+     - not read
+     - not run
+     - 60,489 (76%), 9,595 added buffers
+     - 2026-12-24
+     - 89a0913
