@@ -121,5 +121,20 @@ What limits the aims
   about half as many for slew and load. Of the rest, 1,697 are port buffers,
   853 the ``scan_en`` tree and about 1,400 the crossbar buses to the north
   slices.
-- **Power at TT** was not measured on these layouts, and no sign-off or own
-  check has run on them.
+- **Power at TT** was not measured on these layouts, and no whole sign-off
+  run or own check has run on them.
+
+Sign-off timing of x7e
+----------------------
+
+The sign-off command's slack and electrical checks ran on x7e's base top
+(``signoff run signoff/nolina_rde.toml --only slack,electrical,clocks,sdc,constrained``,
+2026-12-24). Its clocks, sdc and constrained checks had not ended when the
+session closed, so they are not judged here.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 532 s
+   PASS  slack        36 of 36 items passed, 534 s
+   func SS  worst max 0.057778   (setup +57.8 ps; release-r5 +49.6 ps)
+   func FF  worst min 0.005266   (hold +5.3 ps; release-r5 +5.2 ps)
