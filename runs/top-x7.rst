@@ -129,8 +129,8 @@ Sign-off timing of x7e
 
 The sign-off command's slack and electrical checks ran on x7e's base top
 (``signoff run signoff/nolina_rde.toml --only slack,electrical,clocks,sdc,constrained``,
-2026-12-24). Its clocks, sdc and constrained checks had not ended when the
-session closed, so they are not judged here.
+2026-12-24). A 25-minute time limit stopped the run before its clocks, sdc
+and constrained checks ended, so they are not judged here.
 
 .. code-block:: text
 
