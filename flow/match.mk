@@ -53,4 +53,25 @@ match-check-bad: $(MATCH_SLICE_BASE)
 	$(call match_expect_failure,pin_moved,pins)
 	$(call match_expect_failure,macro_turned,macros)
 	@rm -f $(MATCH_BAD)/*.def
+
+# AGAINST AN EARLIER RELEASE
+# make match-release MATCH_REFERENCE=DIR compares each level of both revisions with the same
+# level in DIR, the build folder of an earlier release (each LEVEL/6_final.def), by the same
+# check. Every level is compared even when one fails; a missing reference fails.
+MATCH_LEVELS := rde_slice rde_slice_final nolina_rde nolina_rde_final
+match_macros_rde_slice := $(MATCH_SLICE_MACROS)
+match_macros_rde_slice_final := $(MATCH_SLICE_MACROS)
+match_macros_nolina_rde := $(MATCH_TOP_MACROS)
+match_macros_nolina_rde_final := $(MATCH_TOP_MACROS)
+
+.PHONY: match-release
+match-release: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_TOP_FINAL)
+	@test -n "$(MATCH_REFERENCE)" || { echo "match-release needs MATCH_REFERENCE=DIR"; exit 1; }
+	@mkdir -p $(MATCH)/release
+	@status=0; \
+	  $(foreach level,$(MATCH_LEVELS),echo "$(level)"; \
+	    $(call match_run,$(MATCH_REFERENCE)/$(level)/6_final.def,$(BUILD)/$(level)/6_final.def,$(match_macros_$(level))) \
+	      > $(MATCH)/release/$(level).log 2>&1 || status=1; \
+	    grep -E '^(outline|pins|macros|cannot|MATCH)' $(MATCH)/release/$(level).log || tail -3 $(MATCH)/release/$(level).log;) \
+	  exit $$status
 endif

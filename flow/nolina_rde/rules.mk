@@ -112,6 +112,17 @@ $(TOP)/images/placement.png: $(TOP)/6_final.def $(SLICE_VIEWS)/rde_slice.lef flo
 	  --unit 'registers' '#8c564b' 'u_regs.*' \
 	  --unit 'clock and reset' '#e377c2' 'u_sync_* u_gate_* clock_* clkbuf*'
 
+# The clock's insertion branch by branch at SS and FF (scripts/clock_branches.tcl).
+.PHONY: clock-branches-top
+clock-branches-top: $(TOP)/reports/clock_branches.txt
+$(TOP)/reports/clock_branches.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef scripts/clock_branches.tcl
+	export FLOW_SETUP=$(TOP_SETUP) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_IN=$< FLOW_REPORTS=$(TOP)/reports \
+	  SPEF=$(TOP)/6_final.spef; \
+	  $(LAYOUT) $(LAYOUT_LOG) $(TOP)/logs/clock_branches.log scripts/clock_branches.tcl > /dev/null \
+	  || { tail -5 $(TOP)/logs/clock_branches.log; exit 1; }
+	grep '^CLOCK' $(TOP)/logs/clock_branches.log > $@
+	@cat $@
+
 # CHECKS
 # The constraints and supplies in both modes on the stitched design, then the floorplan and
 # scan targets on the placed one.
