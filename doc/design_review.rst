@@ -157,10 +157,14 @@ figures it changed name it.
        1,600 of them on the ingress inputs. Since then each ingress input
        takes a delay cell of about 41 ps at FF as its port buffer, and hold
        before routing mends only real misses, which leaves 587 hold cells on
-       the ingress inputs in the flow (run top-x7, not yet signed off).
-       Open: the unpadded slack of those paths centres on 0 to 2 ps at FF,
-       so about half still take one cell; less insertion at the strip or a
-       latch ahead of each capture register would remove them.
+       the ingress inputs (run top-x7; signed off in release-r6, release
+       1.2, with 602 hold cells at the top in all).
+       Open: the aim of at most 300 hold cells on the ingress inputs is
+       missed. The unpadded slack of those paths centres on 0 to 2 ps at
+       FF, so about half still take one cell; less insertion at the strip,
+       capture registers placed so that the wire from the delay cell loads
+       it, or a latch ahead of each capture register would remove them.
+       None of these was tried.
      - top-r5 and release-r1 (sign-off clocks and slack checks; the tree
        stage's hold repair count). Top-r5: passed, port skew 8.8 ps, hold
        +2.9 ps, 5,870 buffers. Release-r1: passed, port skew 12.2 ps, hold
@@ -171,7 +175,9 @@ figures it changed name it.
        against 3,580, sign-off hold +5.2 ps. Release-r5 (release 1.1, each
        corner's slice model): passed, port skew 6.8 ps, hold +5.2 ps, 2,836
        hold cells. Top-x7e (layout only, the flow's extraction): 587 hold
-       cells on the ingress inputs, 602 in all, hold +5.0 ps.
+       cells on the ingress inputs, 602 in all, hold +5.0 ps. Release-r6
+       (release 1.2): passed, port skew 11.7 ps, hold +5.3 ps, 587 hold
+       cells on the ingress inputs and 602 in all.
    * - R2-5
      - A ring reset released in the middle of a frame leaves the node
        reading the frame's remaining data words, and it decodes one as a

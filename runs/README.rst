@@ -9,8 +9,8 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r5,
-and release-r5b for the final top.
+and its record check compares later runs with it. It now holds release-r6
+for all four configurations.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +488,47 @@ and release-r5b for the final top.
      - 60,489 (76%), 9,595 added buffers
      - 2026-12-24
      - 89a0913
+   * - `release-r6 <release-r6.rst>`_
+     - slice, from a clean checkout (release 1.2)
+     - whole sign-off (PASS), own checks (PASS)
+     - +25.6 (sign-off +30.5)
+     - 0
+     - +3.9 (sign-off +3.6)
+     - 0
+     - 0
+     - 5,788 (50.5%), 23,818 cells
+     - 2026-12-24
+     - 40c980d
+   * - `release-r6 <release-r6.rst>`_
+     - top, x7e's flow (release 1.2)
+     - whole sign-off (PASS), own checks (PASS)
+     - +43.6 (sign-off +57.8)
+     - 0
+     - +5.0 (sign-off +5.3)
+     - 30 over the adjusted capacity, none over the tracks
+     - 0
+     - 60,489 (76%), 56,733 cells, 9,595 added buffers
+     - 2026-12-24
+     - 40c980d
+   * - `release-r6 <release-r6.rst>`_
+     - final slice, from the base floorplan
+     - whole sign-off (PASS), own checks (PASS)
+     - +28.1 (sign-off +42.4)
+     - 0
+     - +5.6 (sign-off +5.2)
+     - 0
+     - 0
+     - 5,976 (52.2%), 25,164 cells
+     - 2026-12-24
+     - 40c980d
+   * - `release-r6 <release-r6.rst>`_
+     - final top, ECO of the base top
+     - whole sign-off (PASS), own checks (PASS)
+     - +37.4 (sign-off +48.0)
+     - 0
+     - +5.0 (sign-off +5.3)
+     - not run (incremental)
+     - 0
+     - 60,489 (76%), 56,734 cells
+     - 2026-12-24
+     - 40c980d

@@ -5,38 +5,38 @@ nolina_rde,bench_elements_per_cycle,64
 nolina_rde,bench_idle_end_ns,12717.5
 nolina_rde,bench_idle_start_ns,9717.5
 nolina_rde,bench_latency_cycles,12
-nolina_rde,cell_area_um2,9679.09
+nolina_rde,cell_area_um2,9460.63
 nolina_rde,core_area_um2,79315.5
 nolina_rde,die_area_um2,80572.4
 nolina_rde,excepted_endpoints,336
 nolina_rde,exceptions,14
-nolina_rde,hold_slack_ns,0.005192
+nolina_rde,hold_slack_ns,0.005266
 nolina_rde,max_delays_ns,1
 nolina_rde,period_ns,1
-nolina_rde,power_mw,179.191
-nolina_rde,setup_slack_ns,0.049553
+nolina_rde,power_mw,178.368
+nolina_rde,setup_slack_ns,0.057778
 nolina_rde,synth_cells,47157
 nolina_rde,timed_endpoints,59180
-nolina_rde,wire_length_um,889478
+nolina_rde,wire_length_um,909858
 nolina_rde_final,bench_busy_end_ns,9482.5
 nolina_rde_final,bench_busy_start_ns,1692.5
 nolina_rde_final,bench_elements_per_cycle,64
 nolina_rde_final,bench_idle_end_ns,12717.5
 nolina_rde_final,bench_idle_start_ns,9717.5
 nolina_rde_final,bench_latency_cycles,12
-nolina_rde_final,cell_area_um2,9704.59
+nolina_rde_final,cell_area_um2,9460.7
 nolina_rde_final,core_area_um2,79315.5
 nolina_rde_final,die_area_um2,80572.4
 nolina_rde_final,excepted_endpoints,336
 nolina_rde_final,exceptions,14
-nolina_rde_final,hold_slack_ns,0.006436
+nolina_rde_final,hold_slack_ns,0.005266
 nolina_rde_final,max_delays_ns,1
 nolina_rde_final,period_ns,1
-nolina_rde_final,power_mw,169.728
-nolina_rde_final,setup_slack_ns,0.011345
+nolina_rde_final,power_mw,168.928
+nolina_rde_final,setup_slack_ns,0.048016
 nolina_rde_final,synth_cells,47157
 nolina_rde_final,timed_endpoints,59380
-nolina_rde_final,wire_length_um,889646
+nolina_rde_final,wire_length_um,909858
 rde_slice,bench_busy_end_ns,9482.5
 rde_slice,bench_busy_start_ns,1692.5
 rde_slice,bench_elements_per_cycle,64
