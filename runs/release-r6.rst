@@ -353,9 +353,11 @@ What limits the two missed aims:
   crossbar buses to the north slices and 2,856 inside the strip.
 
 The SLVT share of the top doubled (2.5% to 5.0%) and its leakage at TT rose
-from 0.308 to 0.319 mW: the second setup repair after recovery swaps cells to
-a faster threshold where the first had added buffers. Both stay far under
-their limits.
+from 0.308 to 0.319 mW. Counted by instance name in the two base DEFs, fill
+and taps left out: synthesized cells at SLVT rose from 437 to 1,068 (timing
+repair swaps their threshold), repair buffers at SLVT from 522 to 1,330, and
+clock gates at SLVT fell from 541 to 427. The share stays far under its
+limit of 28%.
 
 Pictures
 --------

@@ -138,3 +138,8 @@ and constrained checks ended, so they are not judged here.
    PASS  slack        36 of 36 items passed, 534 s
    func SS  worst max 0.057778   (setup +57.8 ps; release-r5 +49.6 ps)
    func FF  worst min 0.005266   (hold +5.3 ps; release-r5 +5.2 ps)
+
+Run release-r6 (``runs/release-r6.rst``) is the whole sign-off of x7e's flow
+from a clean checkout of commit 40c980d: SIGNOFF PASS at all four
+configurations, with the added buffers and hold cells given above, and power
+at TT measured there.
