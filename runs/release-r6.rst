@@ -6,7 +6,10 @@ release-r6: release 1.2, the top's added cells recovered at their causes
 jobs, from 16:06 to 19:17 on 2026-12-24. It rebuilt both revisions from
 synthesis and ran the sign-off command on all four configurations, the own
 checks of both revisions, the hand-off SDC checks of both revisions, the
-match check and the hand-off views. All four runs gave SIGNOFF PASS, every own check of both revisions passed, the hand-off SDC of each level and mode matched the flow within 1 ps, the match check passed at both levels and the hand-off views of both revisions were built; make ended with status 0.
+match check and the hand-off views. All four runs gave SIGNOFF PASS, every
+own check of both revisions passed, the hand-off SDC of each level and mode
+matched the flow within 1 ps, the match check passed at both levels and the
+hand-off views of both revisions were built; make ended with status 0.
 
 The layout changes are those of run top-x7 (``runs/top-x7.rst``, commit
 89a0913), which this run is the first whole sign-off of:
