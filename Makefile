@@ -66,7 +66,9 @@ $(eval $(call layout_stage,$(SLICE),2_1_floorplan,floorplan,$(SLICE_NETLIST),$(S
 $(eval $(call layout_stage,$(SLICE),2_2_scan_swap,scan_swap,$(SLICE)/2_1_floorplan.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),2_3_taps,taps,$(SLICE)/2_2_scan_swap.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),2_4_pdn,pdn,$(SLICE)/2_3_taps.odb,$(SLICE_LEVEL)))
-$(eval $(call layout_stage,$(SLICE),3_1_global_place,global_place,$(SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),2_5_trial,spare_trial,$(SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),2_6_spares,spares,$(SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(SLICE),3_1_global_place,global_place,$(SLICE)/2_6_spares.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),3_2_scan_stitch,scan_stitch,$(SLICE)/3_1_global_place.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),3_3_repair,repair,$(SLICE)/3_2_scan_stitch.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),3_4_detail_place,detail_place,$(SLICE)/3_3_repair.odb,$(SLICE_LEVEL)))
@@ -78,6 +80,11 @@ $(eval $(call layout_stage,$(SLICE),5_4_fill,fill,$(SLICE)/5_3_detail_route.odb,
 $(eval $(call layout_stage,$(SLICE),5_5_eco,eco,$(SLICE)/5_4_fill.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(SLICE),6_final,final,$(SLICE)/5_5_eco.odb,$(SLICE_LEVEL)))
 $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+# The spare stage places its groups before global placement, from the positions of a trial
+# global placement, which it reads from the trial's list.
+$(SLICE)/2_6_spares.odb: $(SLICE)/2_5_trial.odb
+$(SLICE)/2_5_trial.odb $(SLICE)/2_6_spares.odb: private export FLOW_TRIAL := $(SLICE)/2_5_trial.txt
 
 # GDS AND PICTURE
 # The routed DEF is streamed with the kit's layer map and the cell libraries' GDS merged in. The
@@ -118,7 +125,8 @@ $(SLICE)/images/placement.png: $(SLICE)/6_final.def flow/lib/placement_image.py
 	  --unit 'state and report counts' '#d62728' 'u_state.*' \
 	  --unit 'completion queue' '#9467bd' 'u_queue.*' \
 	  --unit 'registers' '#8c564b' 'u_regs.*' \
-	  --unit 'clock tree' '#e377c2' 'clkbuf* ram_clock_buffer*'
+	  --unit 'clock tree' '#e377c2' 'clkbuf* ram_clock_buffer*' \
+	  --unit 'spare cells' '#000000' 'spare_*'
 
 # VIEWS
 # LEF and a timing model at each corner, for the top, from the routed slice.
@@ -141,7 +149,7 @@ corner_FF := fast
 SLICE_VIEWS_DIR := $(SLICE)/views
 $(eval $(call slice_views,$(SLICE)))
 
-floorplan: $(SLICE)/2_4_pdn.odb
+floorplan: $(SLICE)/2_6_spares.odb
 place: $(SLICE)/3_4_detail_place.odb
 clock: $(SLICE)/4_1_clock_tree.odb
 route: $(SLICE)/5_4_fill.odb
@@ -199,17 +207,19 @@ check-floorplan-slice: $(SLICE)/4_1_clock_tree.odb
 	@grep '^FLOORPLAN' $(SLICE)/logs/check_floorplan.log
 SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
+-include flow/metal.mk
 -include flow/final.mk
 -include flow/match.mk
+-include flow/spares.mk
 -include flow/handoff.mk
 -include flow/proofs.mk
 -include tools/checks.mk
 
 .PHONY: ci ci-function check-floorplan-slice signoff design-json-slice clean-slice
 ci: $(CI_TARGETS)
-# Every level of both revisions, their sign-off runs one at a time, the own checks of each
-# revision once its runs have ended (they read their outputs), the match check, the hand-off
-# views and the check of their SDC. Layouts build beside the runs. Each run goes on when
+# Every level of every revision, their sign-off runs one at a time, the own checks of each
+# revision once its runs have ended (they read their outputs), the match and spare checks, the
+# hand-off views and the check of their SDC. Layouts build beside the runs. Each run goes on when
 # another failed; the target fails if any part failed.
 SIGNOFF_JOBS ?= 3
 signoff:
@@ -218,11 +228,14 @@ signoff:
 	  status=$$?; if test -s $(BUILD)/signoff.failed; then echo "sign-off failed: `cat $(BUILD)/signoff.failed`"; status=1; fi; \
 	  exit $$status
 
-.PHONY: signoff-all own-checks-after-base own-checks-after-final
-signoff-all: $(SIGNOFF_TARGETS) $(FINAL_SIGNOFF_TARGETS) own-checks-after-base own-checks-after-final match-check \
-  handoff-base handoff-final handoff-sdc-check-base handoff-sdc-check-final
+.PHONY: signoff-all own-checks-after-base own-checks-after-metal own-checks-after-final
+signoff-all: $(SIGNOFF_TARGETS) $(METAL_SIGNOFF_TARGETS) $(FINAL_SIGNOFF_TARGETS) own-checks-after-base \
+  own-checks-after-metal own-checks-after-final match-check spares-check-layouts handoff-base handoff-metal handoff-final \
+  handoff-sdc-check-base handoff-sdc-check-metal handoff-sdc-check-final
 own-checks-after-base: $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k -j 1 own-checks
+own-checks-after-metal: $(SIGNOFF_TARGETS) $(METAL_SIGNOFF_TARGETS)
+	$(MAKE) --no-print-directory -k -j 1 own-checks-metal
 own-checks-after-final: $(FINAL_SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k -j 1 own-checks-final
 

@@ -76,7 +76,7 @@
       "+test=dr_rows,dr_window",
       "+test=dr_norm",
       "+test=core_reset,ring_reset",
-      "+test=resets_min,errors",
+      "+test=contrib_refused,resets_min,errors",
       "+test=resets_min +seed=2",
       "+test=round_shift,round_limits,round_saturation",
       "+test=round_writes",

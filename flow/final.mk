@@ -1,9 +1,9 @@
 # PATCHED SOURCES
-# The final revision is the base's sources with the patches of eco/ applied, in a copy under
-# build. The copy is made beside the old one and takes its place once every patch has applied.
+# The final revision is the base's sources with the patches of eco/ applied, and then the metal
+# revision's, in a copy under build. The copy is made beside the old one and takes its place once every patch has applied.
 FINAL := $(BUILD)/final
 FINAL_SRC := $(FINAL)/src
-FINAL_PATCHES := $(sort $(wildcard eco/*.patch))
+FINAL_PATCHES := $(sort $(wildcard eco/*.patch)) $(METAL_PATCHES)
 final_source_files := $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' | LC_ALL=C sort)
 
 .PHONY: final-src design-json-final check-design-json-final final-slice gds-slice-final views-final \
@@ -75,7 +75,11 @@ $(FINAL_SLICE)/2_1_floorplan.odb: private export FLOW_FLOORPLAN := $(FINAL_SLICE
 $(eval $(call layout_stage,$(FINAL_SLICE),2_2_scan_swap,scan_swap,$(FINAL_SLICE)/2_1_floorplan.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(FINAL_SLICE),2_3_taps,taps,$(FINAL_SLICE)/2_2_scan_swap.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(FINAL_SLICE),2_4_pdn,pdn,$(FINAL_SLICE)/2_3_taps.odb,$(SLICE_LEVEL)))
-$(eval $(call layout_stage,$(FINAL_SLICE),3_1_global_place,global_place,$(FINAL_SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(FINAL_SLICE),2_5_trial,spare_trial,$(FINAL_SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(eval $(call layout_stage,$(FINAL_SLICE),2_6_spares,spares,$(FINAL_SLICE)/2_4_pdn.odb,$(SLICE_LEVEL)))
+$(FINAL_SLICE)/2_6_spares.odb: $(FINAL_SLICE)/2_5_trial.odb
+$(FINAL_SLICE)/2_5_trial.odb $(FINAL_SLICE)/2_6_spares.odb: private export FLOW_TRIAL := $(FINAL_SLICE)/2_5_trial.txt
+$(eval $(call layout_stage,$(FINAL_SLICE),3_1_global_place,global_place,$(FINAL_SLICE)/2_6_spares.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(FINAL_SLICE),3_2_scan_stitch,scan_stitch,$(FINAL_SLICE)/3_1_global_place.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(FINAL_SLICE),3_3_repair,repair,$(FINAL_SLICE)/3_2_scan_stitch.odb,$(SLICE_LEVEL)))
 $(eval $(call layout_stage,$(FINAL_SLICE),3_4_detail_place,detail_place,$(FINAL_SLICE)/3_3_repair.odb,$(SLICE_LEVEL)))
@@ -106,12 +110,12 @@ check-floorplan-slice-final: $(FINAL_SLICE)/4_1_clock_tree.odb
 	@grep '^FLOORPLAN' $(FINAL_SLICE)/logs/check_floorplan.log
 
 # FINAL TOP
-# The top's RTL is the base's, so the final top is the base's routed database timed with the
-# final slice's views. The ECO stages repair only what then fails: the first the slew and
+# The top's RTL is the metal revision's, so the final top is the metal top's routed database
+# timed with the final slice's views. The ECO stages repair only what then fails: the first the slew and
 # capacitance of nets that a slice drives (its ports may have weaker drivers than the base's),
 # the second timing. The final stage writes the outputs.
 FINAL_TOP := $(BUILD)/nolina_rde_final
-FINAL_TOP_START := $(TOP)/6_final.odb
+FINAL_TOP_START := $(METAL_TOP)/6_final.odb
 FINAL_TOP_VIEWS := $(FINAL_SLICE_VIEWS)/rde_slice.lef $(addprefix $(FINAL_SLICE_VIEWS)/rde_slice_,SS.lib TT.lib FF.lib)
 
 # The base database holds the base slice's abstract, which the ECO keeps, so the final slice's
@@ -160,14 +164,14 @@ top-final: $(FINAL_TOP)/6_final.odb
 gds-top-final: $(FINAL_TOP)/6_final.gds
 
 # SIGN-OFF
-# Each final level is judged with its base's locked limits and against the base's database.
-# The top's netlist is the base's.
+# Each final level is judged with its base's locked limits. The slice is judged against the base
+# slice's database, the top against the metal top's, whose netlist it shares.
 signoff-slice-final: $(FINAL_SLICE_GDS) $(FINAL_SLICE)/6_final.def $(FINAL_SLICE_NETLIST) $(SLICE)/6_final.def \
   check-design-json-final
 	$(call signoff_run,signoff/rde_slice_final.toml)
 
-signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(TOP_NETLIST) $(FINAL_TOP_VIEWS) $(FINAL_SLICE_GDS) \
-  $(TOP)/6_final.def check-design-json-final
+signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(METAL_TOP_NETLIST) $(FINAL_TOP_VIEWS) \
+  $(FINAL_SLICE_GDS) $(METAL_TOP)/6_final.def check-design-json-final
 	$(call signoff_run,signoff/nolina_rde_final.toml)
 
 FINAL_SIGNOFF_TARGETS := signoff-slice-final signoff-top-final

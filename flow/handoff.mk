@@ -35,20 +35,25 @@ handoff_sdc_check = log=$(or $(7),$(3)/logs/handoff_sdc_check_$(5).log); mkdir -
   $(PYTHON) scripts/handoff_sdc/compare.py --name $(1)_$(5) --mode $(5) --sdc $(6) \
     --flow $(3)/reports/handoff_sdc_$(5).rpt --log $$log
 
-# $(call handoff,REVISION,SLICE_DIR,TOP_DIR)
+# $(call handoff,REVISION,SLICE_DIR,TOP_DIR[,top]): with top, the revision hands off its top alone
+# and times it with the slice of SLICE_DIR, whose own views another revision hands off.
 define handoff
+ifneq ($(4),top)
 handoff_$(1)_slice := $(addprefix $(HANDOFF)/$(1)/,rde_slice.gds rde_slice.lef rde_slice.v \
   $(HANDOFF_CORNERS:%=rde_slice_%.lib) $(HANDOFF_CORNERS:%=rde_slice_%.spef) rde_slice_func.sdc rde_slice_shift.sdc)
+endif
 handoff_$(1)_top := $(addprefix $(HANDOFF)/$(1)/,nolina_rde.gds nolina_rde.lef nolina_rde.v \
   $(HANDOFF_CORNERS:%=nolina_rde_%.lib) $(HANDOFF_CORNERS:%=nolina_rde_%.spef) nolina_rde_func.sdc nolina_rde_shift.sdc)
 
 # slice
+ifneq ($(4),top)
 $(HANDOFF)/$(1)/rde_slice.gds: $(2)/6_final.gds
 $(HANDOFF)/$(1)/rde_slice.lef: $(2)/views/rde_slice.lef
 $(HANDOFF)/$(1)/rde_slice.v: $(2)/6_final.v
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/rde_slice_%.lib): $(HANDOFF)/$(1)/rde_slice_%.lib: $(2)/views/rde_slice_%.lib
 $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/rde_slice_%.spef): $(HANDOFF)/$(1)/rde_slice_%.spef: $(2)/views/rde_slice_%.spef
 $(HANDOFF_CORNERS:%=$(2)/views/rde_slice_%.spef): $(2)/views/rde_slice_%.spef: $(2)/views/rde_slice_%.lib
+endif
 
 # top
 $(HANDOFF)/$(1)/nolina_rde.gds: $(3)/6_final.gds
@@ -63,6 +68,7 @@ $$(filter-out %.sdc,$$(handoff_$(1)_slice) $$(handoff_$(1)_top)): FORCE
 	$$(handoff_copy)
 
 # constraints
+ifneq ($(4),top)
 $(2)/handoff_sdc.key: FORCE
 	@$$(call update_key,flow/lib/common.tcl flow/lib/handoff_sdc.tcl $$(SLICE_LEVEL),)
 
@@ -70,6 +76,7 @@ $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/rde_slice_%.sdc): $(HANDOFF)/$(1)/rde_slice_%.
   $(2)/handoff_sdc.key $(2)/6_final.odb $(2)/6_final.spef
 	$$(call handoff_sdc_write,$$(SLICE_SETUP),$(2),)
 $(HANDOFF_MODES:%=$(2)/reports/handoff_sdc_%.rpt): $(2)/reports/handoff_sdc_%.rpt: $(HANDOFF)/$(1)/rde_slice_%.sdc
+endif
 
 # The top is timed with the slice's models of the same revision, so the key hashes them.
 $(3)/handoff_sdc.key: FORCE $(2)/views/rde_slice_SS.lib $(2)/views/rde_slice_FF.lib
@@ -80,14 +87,14 @@ $(HANDOFF_MODES:%=$(HANDOFF)/$(1)/nolina_rde_%.sdc): $(HANDOFF)/$(1)/nolina_rde_
 	$$(call handoff_sdc_write,$(TOP_SETUP),$(3),$(2)/views)
 $(HANDOFF_MODES:%=$(3)/reports/handoff_sdc_%.rpt): $(3)/reports/handoff_sdc_%.rpt: $(HANDOFF)/$(1)/nolina_rde_%.sdc
 
-# Every mode of both levels is checked, also after one fails.
+# Every mode of every level is checked, also after one fails.
 .PHONY: handoff-sdc-check-$(1)
 handoff-sdc-check-$(1): $$(filter %.sdc,$$(handoff_$(1)_slice) $$(handoff_$(1)_top)) \
-  $(HANDOFF_MODES:%=$(2)/reports/handoff_sdc_%.rpt) $(HANDOFF_MODES:%=$(3)/reports/handoff_sdc_%.rpt) \
-  $(2)/6_final.v $(2)/6_final.spef $(3)/6_final.v $(3)/6_final.spef
+  $(if $(4),,$(HANDOFF_MODES:%=$(2)/reports/handoff_sdc_%.rpt) $(2)/6_final.v $(2)/6_final.spef) \
+  $(HANDOFF_MODES:%=$(3)/reports/handoff_sdc_%.rpt) $(3)/6_final.v $(3)/6_final.spef
 	@status=0; for mode in $(HANDOFF_MODES); do \
-	  ( $$(call handoff_sdc_check,rde_slice,$$(SLICE_SETUP),$(2),,$$$$mode,$(HANDOFF)/$(1)/rde_slice_$$$$mode.sdc) ) \
-	    || status=1; \
+	  $(if $(4),,( $$(call handoff_sdc_check,rde_slice,$$(SLICE_SETUP),$(2),,$$$$mode,$(HANDOFF)/$(1)/rde_slice_$$$$mode.sdc) ) \
+	    || status=1;) \
 	  ( $$(call handoff_sdc_check,nolina_rde,$(TOP_SETUP),$(3),$(2)/views,$$$$mode,$(HANDOFF)/$(1)/nolina_rde_$$$$mode.sdc) ) \
 	    || status=1; \
 	done; exit $$$$status
@@ -111,11 +118,12 @@ $(3)/views/nolina_rde_%.lib: $(3)/engine_views.key $(3)/6_final.odb
 .PHONY: handoff-$(1) handoff-$(1)-slice handoff-$(1)-top
 handoff-$(1)-slice: $$(handoff_$(1)_slice)
 handoff-$(1)-top: $$(handoff_$(1)_top)
-handoff-$(1): handoff-$(1)-slice handoff-$(1)-top
+handoff-$(1): $(if $(4),,handoff-$(1)-slice) handoff-$(1)-top
 endef
 
 $(eval $(call handoff,base,$(SLICE),$(TOP)))
 $(eval $(call handoff,final,$(SLICE_FINAL),$(TOP_FINAL)))
+$(eval $(call handoff,metal,$(SLICE),$(BUILD)/nolina_rde_metal,top))
 
 # BAD HAND-OFF SDC
 # Copies of the base slice's functional SDC with one hand edit each: a budget, a port that

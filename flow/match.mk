@@ -8,6 +8,7 @@ MATCH_SLICE_BASE ?= $(SLICE)/6_final.def
 MATCH_SLICE_FINAL ?= $(BUILD)/rde_slice_final/6_final.def
 MATCH_TOP_BASE ?= $(TOP)/6_final.def
 MATCH_TOP_FINAL ?= $(BUILD)/nolina_rde_final/6_final.def
+MATCH_TOP_METAL ?= $(BUILD)/nolina_rde_metal/6_final.def
 MATCH_SLICE_MACROS := fakeregfile_* fakeram7_*
 MATCH_TOP_MACROS := rde_slice fakeram7_* fakeregfile_*
 
@@ -16,8 +17,9 @@ match_run = $(PYTHON) scripts/match_check.py --base $(1) --final $(2) $(foreach 
 
 .PHONY: match-check match-check-bad
 
-# Both levels are compared even when the first one fails.
-match-check: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_TOP_FINAL)
+# Every level is compared even when one fails: the final slice and top, and the metal top, each
+# against the base.
+match-check: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_TOP_FINAL) $(MATCH_TOP_METAL)
 	@mkdir -p $(MATCH)
 	@status=0; \
 	  echo "rde_slice"; \
@@ -25,6 +27,9 @@ match-check: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_
 	    || status=1; \
 	  echo "nolina_rde"; \
 	  $(call match_run,$(MATCH_TOP_BASE),$(MATCH_TOP_FINAL),$(MATCH_TOP_MACROS)) | tee $(MATCH)/nolina_rde.log \
+	    || status=1; \
+	  echo "nolina_rde_metal"; \
+	  $(call match_run,$(MATCH_TOP_BASE),$(MATCH_TOP_METAL),$(MATCH_TOP_MACROS)) | tee $(MATCH)/nolina_rde_metal.log \
 	    || status=1; \
 	  exit $$status
 
@@ -55,22 +60,25 @@ match-check-bad: $(MATCH_SLICE_BASE)
 	@rm -f $(MATCH_BAD)/*.def
 
 # AGAINST AN EARLIER RELEASE
-# make match-release MATCH_REFERENCE=DIR compares each level of both revisions with the same
+# make match-release MATCH_REFERENCE=DIR compares each level of every revision with the same
 # level in DIR, the build folder of an earlier release (each LEVEL/6_final.def), by the same
-# check. Every level is compared even when one fails; a missing reference fails.
-MATCH_LEVELS := rde_slice rde_slice_final nolina_rde nolina_rde_final
+# check. A level that the earlier release lacks (the metal top) is compared with the base top
+# there. Every level is compared even when one fails; a missing reference fails.
+MATCH_LEVELS := rde_slice rde_slice_final nolina_rde nolina_rde_final nolina_rde_metal
 match_macros_rde_slice := $(MATCH_SLICE_MACROS)
 match_macros_rde_slice_final := $(MATCH_SLICE_MACROS)
 match_macros_nolina_rde := $(MATCH_TOP_MACROS)
 match_macros_nolina_rde_final := $(MATCH_TOP_MACROS)
+match_macros_nolina_rde_metal := $(MATCH_TOP_MACROS)
+match_reference_nolina_rde_metal := nolina_rde
 
 .PHONY: match-release
-match-release: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_TOP_FINAL)
+match-release: $(MATCH_SLICE_BASE) $(MATCH_SLICE_FINAL) $(MATCH_TOP_BASE) $(MATCH_TOP_FINAL) $(MATCH_TOP_METAL)
 	@test -n "$(MATCH_REFERENCE)" || { echo "match-release needs MATCH_REFERENCE=DIR"; exit 1; }
 	@mkdir -p $(MATCH)/release
 	@status=0; \
 	  $(foreach level,$(MATCH_LEVELS),echo "$(level)"; \
-	    $(call match_run,$(MATCH_REFERENCE)/$(level)/6_final.def,$(BUILD)/$(level)/6_final.def,$(match_macros_$(level))) \
+	    $(call match_run,$(MATCH_REFERENCE)/$(or $(match_reference_$(level)),$(level))/6_final.def,$(BUILD)/$(level)/6_final.def,$(match_macros_$(level))) \
 	      > $(MATCH)/release/$(level).log 2>&1 || status=1; \
 	    grep -E '^(outline|pins|macros|cannot|MATCH)' $(MATCH)/release/$(level).log || tail -3 $(MATCH)/release/$(level).log;) \
 	  exit $$status

@@ -14,7 +14,8 @@ RUNS = ["workload", "latency", "c1", "c64", "dr_rows", "dr_norm", "dr_window",
 # The final revision is built from a patched copy of the sources under build/final/src. Its
 # testbench takes several tests in one run, separated by commas, so that the base runs, those of
 # the test plan's section Final revision and the workload and latency runs repeated in the
-# stochastic mode fit in twelve runs. The workload's own run comes first, as in the base.
+# stochastic mode fit in twelve runs. The workload's own run comes first, as in the base. The
+# final revision takes the metal revision's patches too, and its refused-write test.
 FINAL_SOURCE = "build/final/src/"
 FINAL_PLUSARGS = [
     "+test=workload",
@@ -23,7 +24,7 @@ FINAL_PLUSARGS = [
     "+test=dr_rows,dr_window",
     "+test=dr_norm",
     "+test=core_reset,ring_reset",
-    "+test=resets_min,errors",
+    "+test=contrib_refused,resets_min,errors",
     "+test=resets_min +seed=2",
     "+test=round_shift,round_limits,round_saturation",
     "+test=round_writes",
@@ -31,8 +32,16 @@ FINAL_PLUSARGS = [
     "+test=workload,latency +round=stochastic",
 ]
 BASE_PLUSARGS = [f"+test={name}" for name in RUNS] + ["+test=resets_min +seed=2"]
+
+# METAL REVISION
+# The base with refused CONTRIB writes, from the patches of eco/metal. Its testbench takes the
+# refused-write test ahead of the errors test in one run, so the runs stay at twelve.
+METAL_SOURCE = "build/metal/src/"
+METAL_PLUSARGS = [entry.replace("+test=errors", "+test=contrib_refused,errors") for entry in BASE_PLUSARGS]
 REVISIONS = {
     "base": {"source": "", "plusargs": BASE_PLUSARGS, "target": "design.json", "generated": "by scripts/design_json.py"},
+    "metal": {"source": METAL_SOURCE, "plusargs": METAL_PLUSARGS, "target": "designs/nolina_rde_metal.json",
+              "generated": "by scripts/design_json.py --revision metal"},
     "final": {"source": FINAL_SOURCE, "plusargs": FINAL_PLUSARGS, "target": "designs/nolina_rde_final.json",
               "generated": "by scripts/design_json.py --revision final"},
 }

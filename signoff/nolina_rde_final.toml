@@ -1,18 +1,18 @@
 include = "signoff/nolina_rde.limits.toml"
 design = "designs/nolina_rde_final.json"
 
-# The final slice flow writes the slice's views and GDS, and the final top is an ECO of the base
-# top; -D slice_views=FOLDER, slice_build=FOLDER, top_build=FOLDER and base_top_build=FOLDER
+# The final slice flow writes the slice's views and GDS, and the final top is an ECO of the metal
+# top; -D slice_views=FOLDER, slice_build=FOLDER, top_build=FOLDER and metal_top_build=FOLDER
 # point at others.
 [vars]
 slice_views = "build/rde_slice_final/views"
 slice_build = "build/rde_slice_final"
 top_build = "build/nolina_rde_final"
-base_top_build = "build/nolina_rde"
+metal_top_build = "build/nolina_rde_metal"
 
-# The top's RTL is the base's, and so is its netlist.
+# The top's RTL is the metal revision's, and so is its netlist.
 [files]
-synth = "$base_top_build/synth/synth.v"
+synth = "$metal_top_build/synth/synth.v"
 def = "$top_build/6_final.def"
 gds = "$top_build/6_final.gds"
 
@@ -20,7 +20,7 @@ gds = "$top_build/6_final.gds"
 # The ECO only resizes and adds buffers on data paths, in free rows. Its legalization could move
 # base cells; each such move must then be listed under except with its reason.
 [frozen]
-start = "$base_top_build/6_final.def"
+start = "$metal_top_build/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "logic", "placement", "clock_tree"]
 reason = "the final revision changes only the slices, and keeps the top's outline, pins and slice placement (the specification, section Final revision)"
 

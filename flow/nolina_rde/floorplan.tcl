@@ -100,27 +100,6 @@ $blockage setSoft
 # Each ingress link with its credit takes a quarter of the south edge, link 0 westmost. Egress
 # leaves on the north edge above the column of its slice. Ring, clocks, resets and scan enter on
 # the west edge, beside the strip, except core_clk, which enters at the height of the horizontal
-# channel where the clock tree starts.
-set link_width [expr {($die_width - $west_margin - $east_margin) / 4}]
-for {set link 0} {$link < 4} {incr link} {
-  set left [expr {$west_margin + $link * $link_width}]
-  set ports [get_ports [list ing${link}_* crd\[$link\]]]
-  set_io_pin_constraint -region bottom:$left-[expr {$left + $link_width}] -pin_names [lmap port $ports { get_name $port }]
-}
-
-proc column_of {name} {
-  set box [[$::block findInst $name] getBBox]
-  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
-}
-set west_column [column_of u_slice0]
-set east_column [column_of u_slice1]
-foreach link {0 1 2 3} column [list $west_column $east_column $west_column $east_column] {
-  set ports [get_ports egr${link}_*]
-  set_io_pin_constraint -region top:[join $column -] -pin_names [lmap port $ports { get_name $port }]
-}
-
-set channel_y [expr {$south_y + $slice_height + $slice_channel / 2}]
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $channel_y] -force_to_die_boundary
-set west_ports [get_ports {ring_* core_rst_n ring_rst_n scan_*}]
-set_io_pin_constraint -region left:$core_bottom-$south_y -pin_names [lmap port $west_ports { get_name $port }]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# channel where the clock tree starts. The block is released, so every signal pin keeps the
+# place and shape that release 1.2 gave it, from the generated list.
+source $level_dir/pins.tcl

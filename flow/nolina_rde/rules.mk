@@ -47,12 +47,16 @@ $(TOP)/$(1).odb: $(TOP)/$(1).key $(3)
 	@test -s $$@
 endef
 
-$(eval $(call top_stage,2_1_floorplan,flow/lib/floorplan.tcl,$(TOP_NETLIST),flow/nolina_rde/floorplan.tcl))
+$(eval $(call top_stage,2_1_floorplan,flow/lib/floorplan.tcl,$(TOP_NETLIST),flow/nolina_rde/floorplan.tcl flow/nolina_rde/pins.tcl))
 $(eval $(call top_stage,2_2_scan_swap,flow/lib/scan_swap.tcl,$(TOP)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_taps,flow/lib/taps.tcl,$(TOP)/2_2_scan_swap.odb))
 $(eval $(call top_stage,2_4_pdn,flow/nolina_rde/pdn.tcl,$(TOP)/2_3_taps.odb))
 $(eval $(call top_stage,2_5_clock,flow/nolina_rde/clock.tcl,$(TOP)/2_4_pdn.odb))
-$(eval $(call top_stage,3_1_global_place,flow/lib/global_place.tcl,$(TOP)/2_5_clock.odb))
+$(eval $(call top_stage,2_6_trial,flow/lib/spare_trial.tcl,$(TOP)/2_5_clock.odb))
+$(eval $(call top_stage,2_7_spares,flow/lib/spares.tcl,$(TOP)/2_5_clock.odb))
+$(TOP)/2_7_spares.odb: $(TOP)/2_6_trial.odb
+$(TOP)/2_6_trial.odb $(TOP)/2_7_spares.odb: private export FLOW_TRIAL := $(TOP)/2_6_trial.txt
+$(eval $(call top_stage,3_1_global_place,flow/lib/global_place.tcl,$(TOP)/2_7_spares.odb))
 $(eval $(call top_stage,3_2_scan_stitch,flow/nolina_rde/scan_stitch.tcl,$(TOP)/3_1_global_place.odb))
 $(eval $(call top_stage,3_3_repair,flow/lib/repair.tcl,$(TOP)/3_2_scan_stitch.odb))
 $(eval $(call top_stage,3_4_detail_place,flow/lib/detail_place.tcl,$(TOP)/3_3_repair.odb))
@@ -66,7 +70,15 @@ $(eval $(call top_stage,5_5_eco,flow/lib/eco.tcl,$(TOP)/5_4_fill.odb))
 $(eval $(call top_stage,6_final,flow/lib/final.tcl,$(TOP)/5_5_eco.odb))
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
-floorplan-top: $(TOP)/2_5_clock.odb
+floorplan-top: $(TOP)/2_7_spares.odb
+
+# RELEASED PINS
+# flow/nolina_rde/pins.tcl is generated from a released layout and committed:
+# make pins-top PINS_FROM=DEF PINS_RELEASE="release 1.2 (run release-r6)" writes it again.
+.PHONY: pins-top
+pins-top:
+	@test -s "$(PINS_FROM)" && test -n "$(PINS_RELEASE)" || { echo "pins-top needs PINS_FROM=DEF and PINS_RELEASE=NAME"; exit 1; }
+	$(PYTHON) scripts/pins_from_def.py --def $(PINS_FROM) --release "$(PINS_RELEASE)" --out flow/nolina_rde/pins.tcl
 place-top: $(TOP_PLACED).odb
 clock-top: $(TOP)/4_1_clock_tree.odb
 route-top: $(TOP)/5_4_fill.odb
@@ -110,7 +122,8 @@ $(TOP)/images/placement.png: $(TOP)/6_final.def $(SLICE_VIEWS)/rde_slice.lef flo
 	  --unit 'exponent unit and tables' '#d62728' 'u_exp.* u_exp_table*' \
 	  --unit 'register ring node' '#9467bd' 'u_ring_node.*' \
 	  --unit 'registers' '#8c564b' 'u_regs.*' \
-	  --unit 'clock and reset' '#e377c2' 'u_sync_* u_gate_* clock_* clkbuf*'
+	  --unit 'clock and reset' '#e377c2' 'u_sync_* u_gate_* clock_* clkbuf*' \
+	  --unit 'spare cells' '#000000' 'spare_*'
 
 # The clock's insertion branch by branch at SS and FF (scripts/clock_branches.tcl).
 .PHONY: clock-branches-top

@@ -115,6 +115,30 @@ set scan_ring_chain 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_buffer BUFx4_ASAP7_75t_R
 
+# SPARES
+# Groups of eleven cells (1.24 um2), 96 at the top or 1.3% of its cell area. Cover groups keep
+# each logic cell of the trial placement within 20 um of one, which leaves 5 um of the 25 um
+# rule for legalization and placement. The register path with the ring node and the slot
+# manager share the rest in proportion to their registers. The rows that hold the nearer half
+# of the ingress capture registers stay free for their hold cells.
+set spare_groups 96
+set spare_cells {
+  inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+  nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+  xor XOR2x1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_rows {{inv0 inv1 nand0 nand1 tie} {nor0 nor1 aoi22 oai22} {xor flop}}
+set spare_clock_port core_clk
+set spare_cover_reach 20.0
+set spare_control_pitch 10.0
+set spare_reach 20.0
+set spare_control {
+  register_path {u_regs.* u_ring_node.*}
+  slot_manager {u_slots.*}
+}
+set spare_keep_out_registers {u_ingress*.capture_*}
+set spare_keep_out_share 0.5
+
 # PLACEMENT
 set place_density 0.55
 set place_timing_driven 1

@@ -71,6 +71,32 @@ set scan_chains 2
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_buffer BUFx4_ASAP7_75t_R
 
+# SPARES
+# Groups of eleven cells (1.24 um2), 42 in the slice or 1.3% of its cell area. Cover groups keep
+# each logic cell of the trial placement within 20 um of one, which leaves 5 um of the 25 um
+# rule for legalization and placement. The register path and the normalizer's control share
+# the rest in proportion to their registers.
+set spare_groups 42
+set spare_cells {
+  inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+  nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+  xor XOR2x1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R
+}
+set spare_rows {{inv0 inv1 nand0 nand1 tie} {nor0 nor1 aoi22 oai22} {xor flop}}
+set spare_clock_port core_clk
+set spare_cover_reach 20.0
+set spare_control_pitch 10.0
+set spare_reach 20.0
+set spare_control {
+  register_path {u_regs.*}
+  normalizer_control {
+    u_norm.block_* u_norm.land_* u_norm.fits* u_norm.beat* u_norm.rounding* u_norm.landed*
+    u_norm.half_next* u_norm.g_spacing*
+  }
+}
+set spare_keep_out_registers {}
+set spare_keep_out_share 0.5
+
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
