@@ -363,3 +363,142 @@ specification and the interface specification.
        and test plan, section Final revision, "writes in flight", which takes
        beat 0 at the engine's egress pins. Final-r1: flat timing +5.2 ps (own check, passed),
        ``round_writes`` passed.
+
+Rows DR-9 to DR-12 come from a review of the plan for spare cells and the
+first metal-only change, before any of it was built. Rows S-1 to S-8 come
+from a review of the specification's sections Spare cells and Metal-only
+change and the interface's refused writes, by a reviewer with no part in
+them, who read them against the RTL patch, the flow scripts and the
+sign-off configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-9
+     - Spare flops with a tied clock are unclocked endpoints, so the check
+       for unconstrained endpoints fails in both modes at both levels. Using
+       one later joins its clock pin to the tree, a new sink, which the
+       metal revision's frozen clock tree refuses. Made at the floorplan,
+       the scan swap and stitch would take them.
+     - high
+     - Spare flops hang on the ``core_clk`` port's net from the start, so
+       the tree builds a leaf for each. Their D is tied. They are made
+       after the scan swap, and the stitch takes only scan flops
+       (specification, section Spare cells).
+     - CI's constraint and endpoint check at both levels (``ci-slice``,
+       ``ci-top``). Run spares-r1: the slice's sign-off with spares passed
+       ``constrained``, ``structure``, ``equiv`` and ``rtl``; the metal
+       revision's frozen check kept the clock tree (0 changes).
+   * - DR-10
+     - The final slice's floorplan starts from the base's DEF and keeps only
+       blocks, so the final slice would carry no spares and no fix inside
+       it could be made in metal.
+     - medium
+     - Spares are a stage of their own (trial placement, then the spare
+       stage) that every slice and top flow runs, the final slice's
+       included.
+     - The spare check on all five levels (``make spares-check``). Run
+       spares-r1: 42 groups in both slices, 96 in each top.
+   * - DR-11
+     - The final top is an ECO on the base top, so the final revision would
+       lose the refusal. With the metal patches in ``eco/``, the final flow
+       would patch its RTL but not its top netlist, and its equivalence and
+       bench would fail.
+     - medium
+     - The metal patches sit in ``eco/metal``. The final revision's copy
+       takes them after its own, and the final top is an ECO on the metal
+       top, whose routed DEF and netlist are its frozen start and
+       reference.
+     - ``contrib_refused`` in the final revision's bench (run list
+       ``contrib_refused,resets_min,errors``), and the final top's
+       equivalence in the release run.
+   * - DR-12
+     - A write of ``0x81`` to target 4 has bits [6:0] at 1, so a check of
+       those bits accepts it, while "any value outside 1 to 64" refuses it.
+       Cases 0, 1, 64, 65 and 127 pass with either reading.
+     - medium
+     - The check reads bits [6:0], the bits that ``CONTRIB`` holds, and
+       bits [31:7] stay ignored.
+     - ``contrib_refused`` writes ``0x81``, ``0x80`` and ``0x80000040`` to
+       every target, each followed by a read of every ``CONTRIB``.
+   * - S-1
+     - The specification names model and testbench patches in
+       ``eco/metal``, which the tree did not yet hold when it was read, so
+       the metal bench would not know ``contrib_refused``. The base
+       testbench's ``dr_norm`` also writes C = 65 for the fit edges of shift
+       6, which the change refuses.
+     - high
+     - Both patches are in ``eco/metal``. The testbench patch ends the fit
+       edges of ``dr_norm`` at shift 5 in the metal and final revisions,
+       since C = 65 is refused there. The shift-6 edges are not run in those
+       revisions.
+     - Metal bench, run spares-r1: 16 of 16 items passed.
+   * - S-2
+     - The metal configuration listed M1 to M7 and V1 to V6 under
+       ``layers``, which the frozen check holds unchanged, so every rerouted
+       net failed it.
+     - high
+     - ``layers`` holds M8, M9, V7 and V8, which the change does not use,
+       next to ``base_layers``. The specification says which layers the
+       change uses.
+     - Frozen check of the metal top, run spares-r1: failed on M1 to M7 with
+       the first list, as the reviewer said.
+   * - S-3
+     - Each gate took the free spare nearest the request registers, so the
+       refused-address chain zig-zagged between groups. The top's worst
+       setup slack fell from +56.9 to +11.4 ps at the ECO, on a read path
+       through the new decode, and on a later layout of the base top the
+       same mapping missed by 82 ps on the ``CONTRIB`` write enable.
+     - medium
+     - Each gate takes the free spare nearest the drivers of its inputs.
+       The test moved onto the request fields that the ring half holds,
+       ahead of the request registers, so it lies on the crossing into the
+       core, timed with 1 ns, and the register block's paths are unchanged
+       (specification, section Metal-only change).
+     - The metal ECO stage's report, run spares-r1: worst setup slack
+       +29.6 ps, equal to the base top's in that run.
+   * - S-4
+     - Spare flops at the top hang on the free strip branch and switch in
+       idle, which the section Idle power left out. A register made from
+       one is outside its unit's root gate and outside every scan chain.
+     - low
+     - The specification states all three (sections Spare cells, Idle power
+       and Scan).
+     - Idle power own check in the release run.
+   * - S-5
+     - A group at the centre of a 30 um tile can lie 42 um from a cell in
+       the tile's corner, so the 25 um rule did not follow from the
+       placement, and the top failed it by 0.6 um once.
+     - low
+     - Cover groups are placed greedily until every logic cell of the trial
+       placement is within 20 um of one. The specification calls the 25 um
+       a checked result.
+     - Spare check on all five levels, run spares-r1.
+   * - S-6
+     - The cap on used spares was never set, and a second metal change had
+       no path.
+     - low
+     - The check allows 22 used spares at the metal and final tops and none
+       elsewhere. The specification says that a later change needs a stage
+       of its own from the metal top.
+     - Spare check, run spares-r1: 22 used at the metal and final tops.
+   * - S-7
+     - The ECO looked one buffer deep behind ``~addr[0]``, so a decode gate
+       behind a second buffer of the slices' branch would not stop it.
+     - low
+     - The stage walks every buffered or inverted copy of the bit.
+     - Metal ECO stage, run spares-r1: no other reader found.
+   * - S-8
+     - The final revision's size estimate left out the spares, "both
+       revisions" named two of three, and the old status tie stays with an
+       open output.
+     - low
+     - The estimate keeps about 138 um² for repair, the text names base,
+       metal and final, and the old tie is described.
+     - None needed.

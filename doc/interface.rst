@@ -311,8 +311,10 @@ Responses are forwarded unchanged.
 
 For each request that it consumes, the node sends one response frame. The
 status is ``00`` when the access was done, ``01`` when the core was in reset
-(nothing was written), and ``10`` when the target and address name no register
-(nothing was written, data zero).
+(nothing was written), ``10`` when the target and address name no register
+(nothing was written, data zero), and ``11`` when a ``CONTRIB`` write was
+refused (nothing was written, data zero; metal and final revisions, section
+Registers).
 
 - Frames are stored and forwarded whole. A forwarded frame leaves after its
   last word and an idle cycle have arrived, and forwarding goes ahead of the
@@ -332,8 +334,7 @@ Registers
 
 Registers are 32 bits. Unused bits read as zero, and a write to a read-only
 register is ignored and answered with status ``00``. A response with status
-``01`` or ``10`` carries zero data. ``CONTRIB`` holds what was written in its
-seven bits, and values outside 1 to 64 are not supported. Counters saturate at their
+``01``, ``10`` or ``11`` carries zero data. Counters saturate at their
 largest value, and a write of any value clears them. Every register is in the
 core domain. A core reset returns them to their reset values, and a ring reset
 leaves them alone.
@@ -411,6 +412,46 @@ leaves them alone.
      - beats dropped for a half that already had C beats
 
 Any other address answers with status ``10``.
+
+``CONTRIB`` holds bits [6:0] of a write, and bits [31:7] are ignored. In the
+metal and final revisions a ``CONTRIB`` write whose bits [6:0] are 0 or above
+64 is refused, whether to the top (target 4) or to one slice (targets 0 to 3):
+no ``CONTRIB`` changes, at the top or in any slice, no slice access starts,
+and the response carries status ``11`` with zero data. The base revision
+stores such a value as written, and C outside 1 to 64 is not supported there.
+
+.. list-table:: CONTRIB writes, metal and final revisions
+   :header-rows: 1
+
+   * - written word
+     - bits [6:0]
+     - status
+     - ``CONTRIB`` afterwards
+   * - ``0x00000000``, ``0x00000080``
+     - 0
+     - ``11``
+     - unchanged
+   * - ``0x00000001``, ``0x00000081``
+     - 1
+     - ``00``
+     - 1
+   * - ``0x00000040``, ``0x80000040``
+     - 64
+     - ``00``
+     - 64
+   * - ``0x00000041``
+     - 65
+     - ``11``
+     - unchanged
+   * - ``0x0000007F``
+     - 127
+     - ``11``
+     - unchanged
+
+A write of 1 to 64 to the top also writes ``CONTRIB`` of every slice. Reads,
+writes of other registers and targets 5 to 7 are unchanged. A refused write
+answers at once, so its response leaves the node as early as that of an
+address with no register.
 
 Resets
 ------

@@ -755,7 +755,8 @@ Scan
 Registers are mapped to ``SDFH`` scan flops, which have a ``QN`` output only,
 so each flop inverts and every chain inverts the data once for each flop. The
 flops are swapped in after the floorplan and stitched by location after the
-first global placement.
+first global placement. The spare flops are made after the swap and stay
+plain flops outside every chain (section Spare cells).
 
 - Each slice has two chains, ``scan_in[1:0]`` to ``scan_out[1:0]``.
 - The top has nine. Chain ``2s + k`` (0 to 7) runs through chain ``k`` of
@@ -864,8 +865,9 @@ Idle power
 With clocks running and no traffic, the standard cells may draw at most 15% of
 their full-load power, because the switch budgets the engine as idle between
 collectives. The root gates carry this limit. In idle only the trunk of the
-tree, the ring domain and the top's ungated port registers (about 1,160 of
-some 34,000 registers) keep switching, so we expect the idle figure to stay
+tree, the ring domain, the top's ungated port registers (about 1,160 of
+some 34,000 registers) and the spare flops (96 at the top, 42 in each slice)
+keep switching, so we expect the idle figure to stay
 well under the limit (estimate). The figure will come from the workload run,
 which ends with an idle stretch with the clocks running.
 
@@ -902,14 +904,327 @@ After the freeze, hold repair was allowed the kit's delay cells, which need
 fewer cells for the same delay. The slice's utilization in the same outline
 then fell to 50.5% by the same check (run x2, recorded with top-r6).
 
+Spare cells
+-----------
+
+Every level of every revision (base, metal and final) carries groups of
+spare cells, so that a logic fix found after the masks are made needs new
+metal and via masks only. A
+group holds the kit's common gates, all in RVT, and one tie cell.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - instances
+     - cell
+     - count
+     - area
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.087 um²
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175 um²
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175 um²
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146 um²
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146 um²
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.175 um²
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.044 um²
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - 0.292 um²
+   * - group
+     -
+     - 11
+     - 1.239 um²
+
+Instances are named ``spare_gNNN_KIND`` (``spare_g007_nand1``). The tie cell
+drives the net ``spare_gNNN_tie_low``, which ties every input of the group's
+gates and the flop's D. Gate outputs and the flop's QN are open.
+
+The flop is a clock-tree sink from the start. Its clock pin is on the
+``core_clk`` port's net when the group is made, so the tree builder gives it a
+leaf like any register, and a later change that uses it adds no sink to a
+frozen tree. Groups are made after the scan swap and the flop is not a scan
+flop, so the scan stitch, which takes only scan flops, leaves it out of every
+chain. A change that needs a register therefore can be made in metal, with a
+spare flop on ``core_clk``. Such a register is on the free clock, outside its
+unit's root gate, switches in idle and is in no scan chain. The sign-off command's structure and equivalence
+checks take spare cells and spare flops without an entry, as its notes on
+closing say (section ECOs), so the configurations list none.
+
+Count and area
+~~~~~~~~~~~~~~
+
+The groups take about 1.3% of each level's standard-cell area, which is
+enough for a change of a few dozen gates near each control unit. The areas
+are those of release 1.2 (run release-r6), without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells
+     - groups
+     - spare area
+     - share
+   * - ``rde_slice``, both revisions
+     - 4,059.7 um²
+     - 42
+     - 52.05 um²
+     - 1.28%
+   * - ``nolina_rde``, all revisions
+     - 9,460.6 um²
+     - 96
+     - 118.97 um²
+     - 1.26%
+
+The spare check holds each level to its number of whole groups, to a share
+between 1% and 2% of the level's standard-cell area and to a largest
+distance of 25 um from a logic cell to the centre of the nearest group. A
+logic cell here is any cell but a buffer, inverter, delay cell, tie, fill or
+tap, outside the top's channels, where only repeaters may stand. The slice
+utilization rises by the spares' share, about 0.45 points of its core.
+
+Placement
+~~~~~~~~~
+
+Spares are a layout stage of their own in every flow, the final slice's
+included, after the power grid and, at the top, after the clock root gates.
+The stage places them as fixed instances before global placement.
+
+- A trial global placement with the placement stage's settings shows where
+  the logic and its control registers lie. Global placement proper then
+  starts again from the stage before, around the spares.
+- One group goes to every 30 um tile that holds logic, at the centre of that
+  logic. A cell in a tile's corner can be over 25 um from that group, and the
+  control groups fill in between, so the 25 um is a checked result rather
+  than a property of the placement.
+- The other groups go to the control units in proportion to their
+  registers, and within a unit to its 10 um tiles in the same way. These
+  are the register path (``u_regs``) and the normalizer's control registers
+  in the slice, and the register path with the ring node (``u_regs``,
+  ``u_ring_node``) and the slot manager (``u_slots``) at the top.
+- No group stands in a macro halo, in the top's channels or in the rows that
+  hold the nearer half of the ingress capture registers in the trial
+  placement, which their hold cells need.
+- A group stands in three rows from one site, five cells, four and two, so
+  that it also fits the narrow rows beside the exponent tables.
+
+The gates and tie cells are kept from repair (dont_touch), and the flop is
+left free for the tree builder.
+
+Metal-only change
+-----------------
+
+The metal revision ``nolina_rde_metal`` is the base top with one change,
+made in metal and vias from the top's spares. A ``CONTRIB`` write whose bits
+[6:0] are 0 or above 64 is refused, at the top (target 4) and at a slice
+(targets 0 to 3). The interface specification gives the behaviour at the
+ring (section Registers). The final revision inherits the change.
+
+Logic
+~~~~~
+
+The change sits in the core half of the ring node (``rde_ring_core``), in
+the core domain, where a request crosses from the ring half into the request
+registers that the register block reads. The ring half holds the request's
+fields (``cross_write``, ``cross_target``, ``cross_addr``, ``cross_data``)
+from before the request until the acknowledge, so a test on them is valid
+both when the request is taken and when its response is loaded.
+
+- refused = write, target 0 to 4, address ``0x00`` and value bad
+- value bad = bit 6 XOR (bits [5:0] all zero)
+- a refused request is taken with target bits 2 and 0 set, as target 5 or 7,
+  where no register is. The register block then writes nothing, starts no
+  slice access and answers in the request's own cycle with status ``10``
+  and zero data.
+- status bit 0 of the response is loaded with refused, which turns that
+  ``10`` into ``11``. The base loads it with the register block's bit 0,
+  which is always zero, so that register's D pin is tied low in the base.
+
+The response frame still carries the request's own target, since the ring
+half builds it from its held fields. The test lies on the crossing from
+``ring_clk`` into ``core_clk``, timed with the crossing's maximum delay of
+1 ns, so the register block's own paths keep their slack. An earlier mapping
+inside the register block, decoding the refused write at address ``0x01``,
+cost the top 82 ps of setup slack on the ``CONTRIB`` write enable and was
+dropped (run spares-r1). The RTL patch (``eco/metal``) writes the same
+logic, so that the equivalence check compares like with like in every state.
+
+Mapping
+~~~~~~~
+
+The change is scripted as an ECO stage on the routed base top. Each gate
+takes the free spare of its kind nearest the drivers of its inputs, so that
+the new logic follows its own path, moves the spare's inputs from the
+group's tie to the nets below, and gives its output a new net. The ring
+half's registers drive their complement (QN), written ``~`` below. The spare
+instances are those that the stage picked in the layout of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+     - output net
+   * - ``spare_g086_nand0``
+     - NAND2
+     - ``~data[0]``, ``~data[1]``
+     - ``contrib_w01_n``
+   * - ``spare_g086_nand1``
+     - NAND2
+     - ``~data[2]``, ``~data[3]``
+     - ``contrib_w23_n``
+   * - ``spare_g088_nand0``
+     - NAND2
+     - ``~data[4]``, ``~data[5]``
+     - ``contrib_w45_n``
+   * - ``spare_g086_nor1``
+     - NOR2
+     - ``contrib_w01_n``, ``contrib_w23_n``
+     - ``contrib_w0123_zero``
+   * - ``spare_g088_inv1``
+     - INV
+     - ``contrib_w45_n``
+     - ``contrib_w45_zero``
+   * - ``spare_g088_nand1``
+     - NAND2
+     - ``contrib_w0123_zero``, ``contrib_w45_zero``
+     - ``contrib_low_zero_n``
+   * - ``spare_g086_xor``
+     - XOR2
+     - ``~data[6]``, ``contrib_low_zero_n``
+     - ``contrib_value_bad``
+   * - ``spare_g080_nand1``
+     - NAND2
+     - ``~addr[0]``, ``~addr[1]``
+     - ``contrib_a01_n``
+   * - ``spare_g080_nand0``
+     - NAND2
+     - ``~addr[2]``, ``~addr[3]``
+     - ``contrib_a23_n``
+   * - ``spare_g082_nand1``
+     - NAND2
+     - ``~addr[4]``, ``~addr[5]``
+     - ``contrib_a45_n``
+   * - ``spare_g082_nand0``
+     - NAND2
+     - ``~addr[6]``, ``~addr[7]``
+     - ``contrib_a67_n``
+   * - ``spare_g080_nor1``
+     - NOR2
+     - ``contrib_a01_n``, ``contrib_a23_n``
+     - ``contrib_a0123_zero``
+   * - ``spare_g082_nor1``
+     - NOR2
+     - ``contrib_a45_n``, ``contrib_a67_n``
+     - ``contrib_a4567_zero``
+   * - ``spare_g083_nand0``
+     - NAND2
+     - ``contrib_a0123_zero``, ``contrib_a4567_zero``
+     - ``contrib_address_n``
+   * - ``spare_g080_aoi22``
+     - AOI22
+     - ``~target[1]`` and ``~target[0]``, ``~target[2]`` twice
+     - ``contrib_target_n``
+   * - ``spare_g080_nor0``
+     - NOR2
+     - ``~write``, ``contrib_target_n``
+     - ``contrib_write_target``
+   * - ``spare_g080_inv0``
+     - INV
+     - ``contrib_write_target``
+     - ``contrib_write_target_n``
+   * - ``spare_g082_nor0``
+     - NOR2
+     - ``contrib_write_target_n``, ``contrib_address_n``
+     - ``contrib_request``
+   * - ``spare_g083_nand1``
+     - NAND2
+     - ``contrib_value_bad``, ``contrib_request``
+     - ``contrib_refused_n``
+   * - ``spare_g083_inv1``
+     - INV
+     - ``contrib_refused_n``
+     - ``contrib_refused``
+   * - ``spare_g084_nand1``
+     - NAND2
+     - ``~target[2]``, ``contrib_refused_n``
+     - ``contrib_take_target2``
+   * - ``spare_g094_nand0``
+     - NAND2
+     - ``~target[0]``, ``contrib_refused_n``
+     - ``contrib_take_target0``
+
+Two more edits complete it.
+
+- The multiplexer that loads ``u_ring_node.u_core.req_target[2]`` takes
+  ``contrib_take_target2`` on the pin that read the ring half's target bit
+  2, and the one of ``req_target[0]`` takes ``contrib_take_target0``. The
+  stage traces each pin back through buffers and inverters to the ring
+  half's register, and picks the gate of the matching polarity (NAND2 on the
+  complement for a pin that reads the bit itself, as in release 1.3, or an
+  inverter and a NOR2 for one that reads the complement). The ring half's
+  own uses of the target (the response frame) keep the register's value.
+- The D pin of ``u_ring_node.u_core.cross_status[0]`` leaves its tie for
+  ``contrib_refused``. That register is loaded only with a response. The old
+  tie cell stays in place with its output open, as a spare tie would.
+
+The stage stops with an error if a spare that it needs is missing or
+already used, or if a register, multiplexer pin or tie is not as described.
+It redoes the wires of the nets whose pins changed, by incremental global
+and detailed routing, and adds, moves or resizes no cell, fill included.
+
+Revision and sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+- Sources. The patches of ``eco/metal`` (RTL, model and testbench) are
+  applied to a copy of the base sources. The final revision's copy takes the
+  locked final patches first and then these, which apply unchanged to both.
+- Netlist. The patched RTL is synthesized as the base top is. That netlist
+  is the reference of the metal revision's equivalence check, and the
+  layout is not made from it.
+- Sign-off. ``signoff/nolina_rde_metal.toml`` includes the top's locked
+  limits. Its frozen start is the base top's routed DEF, and it keeps base
+  layers, outline, pins, pin order, ports and clock tree. The change's wires
+  and vias lie on M1 to M7 and V1 to V6, and the supply layers above them
+  (M8, M9, V7, V8) are held too. Its testbench runs the refused-write test on
+  the patched RTL and on the metal netlist.
+- Final revision. The final top is an ECO on the metal top, whose routed
+  DEF is its frozen start and whose synthesized netlist is its reference.
+- A later change in metal needs a stage of its own that starts from the
+  metal top, and the final top then starts from that stage's result.
+
 Final revision
 --------------
 
 The final revision adds stochastic rounding to the normalizer. It is built
-from a patch in ``eco/`` that is applied to a copy of the base RTL, and it has
-its own sign-off configuration with the base limits and the frozen base named
-in it. It keeps the base outline, pins and macro placement, and a check
-compares the three with the base. It has not been built yet.
+from the patches in ``eco/`` and then those of ``eco/metal``, applied to a
+copy of the base sources, and it has its own sign-off configurations with
+the base limits. Its slice is laid out afresh from the base slice's
+floorplan, and its top is an ECO on the metal revision's top. It keeps the
+base outline, pins and macro placement, and a check compares the three with
+the base.
 
 In stochastic mode the normalizer adds an offset from 0 to ``2^s - 1`` to the
 sum of each element and then rounds down, in place of rounding to nearest
@@ -1210,5 +1525,6 @@ cells used for hold.
      - 53.4%
 
 The budget of 55% leaves about 190 um² for the repair of the longer
-normalizer paths. These figures are estimates. The measured figure will come
+normalizer paths, and about 138 um² once the spare cells (52 um², section
+Spare cells) take their share. These figures are estimates. The measured figure will come
 from the utilization check on the final revision's slice run.

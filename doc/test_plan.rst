@@ -401,3 +401,44 @@ of a write between the halves is not placed on purpose.
        and drawn seeds. Throughput must stay at 64 elements a cycle at C = 8
        and the worst uncontended latency at 12 cycles.
      - throughput goal, latency unchanged
+
+Metal revision
+--------------
+
+The metal revision refuses ``CONTRIB`` writes whose bits [6:0] are 0 or above
+64 (interface specification, section Registers). One test, ``contrib_refused``,
+covers it. It runs first in the run ``contrib_refused,errors`` of the metal
+revision and ``contrib_refused,resets_min,errors`` of the final revision,
+and the test after it starts from a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus and check
+     - covers
+   * - directed words
+     - The top and each slice first get a different ``CONTRIB``. Then
+       ``0x0``, ``0x1``, ``0x40``, ``0x41``, ``0x7F``, ``0x81``, ``0x80`` and
+       ``0x80000040`` go to every target 0 to 4, and ``0x0`` and ``0x1`` to
+       targets 5 to 7. Each response must have the status that the model
+       gives (``11`` refused, ``00`` accepted, ``10`` no register) and zero
+       data, and a read of every ``CONTRIB`` follows each write. 25 writes
+       are accepted, 20 refused and 6 go to no register. A write that would
+       change nothing if it landed is an error in the test itself.
+     - refusal at every target, bits [31:7] ignored, rows DR-12 and S-1
+   * - in a core reset
+     - Writes of values that would be refused, sent while the core is in
+       reset, are answered ``01`` and change nothing.
+     - status ``01`` ahead of ``11``
+   * - in traffic
+     - With beats flowing at C = 3 to 6 (by seed), an accepted, a refused and
+       an accepted write to the top and then to one slice, each followed by a
+       read of every ``CONTRIB`` and a check that beats kept flowing. Every
+       result is checked against the model.
+     - refused write between accepted ones, no disturbance of traffic
+
+The base runs are unchanged in the metal revision except ``dr_norm``, whose
+fit edges end at shift 5 there, since C = 65 is refused. The test fails on
+the base RTL with the metal testbench (45 errors, the first a write of
+``0x0`` to target 0 answered ``00``).
