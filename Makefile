@@ -179,14 +179,16 @@ early-slice: $(SLICE)/3_4_detail_place.odb
 
 # The whole sign-off of the slice, from whatever the checkout has to build. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
-# Whole runs take a lock in turn, so that one runs at a time while layouts and own checks are
-# built beside it. Inside `make signoff` a failed run is written to SIGNOFF_FAILED and the
-# targets after it go on; the target fails at the end.
+# Whole runs take one of two locks, so that at most two run at once (about 20 GB each at the
+# top) while layouts and own checks are built beside them. The slice runs and the metal top
+# share the first lock, the base and final tops the second, which evens out the two queues.
+# Inside `make signoff` a failed run is written to SIGNOFF_FAILED and the targets after it go
+# on; the target fails at the end.
 SIGNOFF_ARGS ?=
 SIGNOFF_FAILED ?=
-# $(call signoff_run,CONFIG)
-signoff_run = mkdir -p $(BUILD); flock $(BUILD)/.signoff.lock signoff run $(1) -j $(THREADS) $(SIGNOFF_ARGS) \
-  $(if $(SIGNOFF_FAILED),|| echo $(1) >> $(SIGNOFF_FAILED))
+# $(call signoff_run,CONFIG[,LOCK])
+signoff_run = mkdir -p $(BUILD); flock $(BUILD)/.signoff.lock$(or $(2),1) signoff run $(1) -j $(THREADS) \
+  $(SIGNOFF_ARGS) $(if $(SIGNOFF_FAILED),|| echo $(1) >> $(SIGNOFF_FAILED))
 signoff-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.def $(SLICE_NETLIST)
 	$(call signoff_run,signoff/rde_slice.toml)
 
@@ -221,7 +223,7 @@ ci: $(CI_TARGETS)
 # revision once its runs have ended (they read their outputs), the match and spare checks, the
 # hand-off views and the check of their SDC. Layouts build beside the runs. Each run goes on when
 # another failed; the target fails if any part failed.
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 signoff:
 	@mkdir -p $(BUILD); rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) SIGNOFF_FAILED=$(CURDIR)/$(BUILD)/signoff.failed signoff-all; \

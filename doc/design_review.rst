@@ -387,10 +387,10 @@ sign-off configurations.
        metal revision's frozen clock tree refuses. Made at the floorplan,
        the scan swap and stitch would take them.
      - high
-     - Spare flops hang on the ``core_clk`` port's net from the start, so
-       the tree builds a leaf for each. Their D is tied. They are made
-       after the scan swap, and the stitch takes only scan flops
-       (specification, section Spare cells).
+     - Spare flops join the clock net of their nearest register from the
+       start, so the tree builds a leaf for each among its neighbours.
+       Their D is tied. They are made after the scan swap, and the stitch
+       takes only scan flops (specification, section Spare cells).
      - CI's constraint and endpoint check at both levels (``ci-slice``,
        ``ci-top``). Run spares-r1: the slice's sign-off with spares passed
        ``constrained``, ``structure``, ``equiv`` and ``rtl``; the metal
@@ -464,13 +464,17 @@ sign-off configurations.
      - The metal ECO stage's report, run spares-r1: worst setup slack
        +29.6 ps, equal to the base top's in that run.
    * - S-4
-     - Spare flops at the top hang on the free strip branch and switch in
+     - Spare flops at the top hung on the free strip branch and switched in
        idle, which the section Idle power left out. A register made from
-       one is outside its unit's root gate and outside every scan chain.
+       one sat outside its unit's root gate and outside every scan chain.
+       Each such flop also stood alone on the root's net, and the top's
+       tree took 716 buffers against 311.
      - low
-     - The specification states all three (sections Spare cells, Idle power
-       and Scan).
-     - Idle power own check in the release run.
+     - Each spare flop joins the clock net of its nearest register, behind
+       the same gate. The specification states the scan and idle behaviour
+       (sections Spare cells, Idle power and Scan).
+     - Trial builds of the top, run spares-r1: 439 clock buffers. Idle
+       power own check in the release run.
    * - S-5
      - A group at the centre of a 30 um tile can lie 42 um from a cell in
        the tile's corner, so the 25 um rule did not follow from the

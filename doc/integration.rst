@@ -83,7 +83,9 @@ specification, section Collective rules). The host software of the collective
 must enforce them.
 
 - C is written to ``CONTRIB`` before a reduction and is not changed while any
-  beat of it is in the engine.
+  beat of it is in the engine. In the metal and final revisions a write of C
+  outside 1 to 64 is refused with status ``11`` and changes nothing, so the
+  host must check the status of each ``CONTRIB`` write.
 - A contributor sends a beat of block ``n + 256`` of the running block
   sequence only after it has received the result of block ``n``.
 - Pass 1 of chunk N + 2 starts only after every result of chunk N has been
@@ -213,12 +215,22 @@ the mean clock arrival at the port registers.
 Hand-off views
 --------------
 
-Both revisions are delivered. ``make handoff-base`` gathers the base
-revision's views into ``build/handoff/base``, and ``make handoff-final`` the
-final revision's into ``build/handoff/final``, under the same file names. The
-final revision, with stochastic rounding, keeps the base revision's outline,
-pins and macro placement (the specification, section Final revision), so the
-chip can take either.
+Three revisions are delivered, under the same file names.
+
+- Base: ``make handoff-base`` gathers its views into ``build/handoff/base``.
+- Metal: ``make handoff-metal`` gathers the top's views into
+  ``build/handoff/metal``. The metal revision changes only the top's metal
+  and vias (refused ``CONTRIB`` writes, the specification, section
+  Metal-only change), so its slice views are the base revision's in
+  ``build/handoff/base``, and its engine's timing models are written with
+  them.
+- Final: ``make handoff-final`` gathers its views into
+  ``build/handoff/final``. It holds stochastic rounding and the metal
+  revision's change, and its slice is its own.
+
+Every revision keeps the base revision's outline, pins and macro placement
+(the specification, sections Final revision and Metal-only change), so the
+chip can take any of them.
 
 .. list-table::
    :header-rows: 1

@@ -866,8 +866,8 @@ With clocks running and no traffic, the standard cells may draw at most 15% of
 their full-load power, because the switch budgets the engine as idle between
 collectives. The root gates carry this limit. In idle only the trunk of the
 tree, the ring domain, the top's ungated port registers (about 1,160 of
-some 34,000 registers) and the spare flops (96 at the top, 42 in each slice)
-keep switching, so we expect the idle figure to stay
+some 34,000 registers) and the spare flops whose neighbours are ungated keep
+switching, so we expect the idle figure to stay
 well under the limit (estimate). The figure will come from the workload run,
 which ends with an idle stretch with the clocks running.
 
@@ -960,16 +960,20 @@ Instances are named ``spare_gNNN_KIND`` (``spare_g007_nand1``). The tie cell
 drives the net ``spare_gNNN_tie_low``, which ties every input of the group's
 gates and the flop's D. Gate outputs and the flop's QN are open.
 
-The flop is a clock-tree sink from the start. Its clock pin is on the
-``core_clk`` port's net when the group is made, so the tree builder gives it a
-leaf like any register, and a later change that uses it adds no sink to a
-frozen tree. Groups are made after the scan swap and the flop is not a scan
-flop, so the scan stitch, which takes only scan flops, leaves it out of every
-chain. A change that needs a register therefore can be made in metal, with a
-spare flop on ``core_clk``. Such a register is on the free clock, outside its
-unit's root gate, switches in idle and is in no scan chain. The sign-off command's structure and equivalence
-checks take spare cells and spare flops without an entry, as its notes on
-closing say (section ECOs), so the configurations list none.
+The flop is a clock-tree sink from the start. When the group is made, its
+clock pin joins the clock net of the nearest register of the trial placement,
+behind the same clock gate, so the tree builder gives it a leaf among its
+neighbours, it idles with them, and a later change that uses it adds no sink
+to a frozen tree. On the ``core_clk`` port's net, the 96 flops of the top had
+taken 716 clock buffers against 311 in release 1.2, since each stood alone on
+the root's net; on their neighbours' nets the tree took 439 (trial builds of
+the top, run spares-r1). Groups are made after the scan swap and the flop is
+not a scan flop, so the scan stitch, which takes only scan flops, leaves it
+out of every chain. A change that needs a register therefore can be made in
+metal, with a spare flop on the clock of its neighbourhood; such a register
+is in no scan chain. The sign-off command's structure and equivalence checks
+take spare cells and spare flops without an entry, as its notes on closing
+say (section ECOs), so the configurations list none.
 
 Count and area
 ~~~~~~~~~~~~~~

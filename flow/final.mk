@@ -172,7 +172,7 @@ signoff-slice-final: $(FINAL_SLICE_GDS) $(FINAL_SLICE)/6_final.def $(FINAL_SLICE
 
 signoff-top-final: $(FINAL_TOP)/6_final.gds $(FINAL_TOP)/6_final.def $(METAL_TOP_NETLIST) $(FINAL_TOP_VIEWS) \
   $(FINAL_SLICE_GDS) $(METAL_TOP)/6_final.def check-design-json-final
-	$(call signoff_run,signoff/nolina_rde_final.toml)
+	$(call signoff_run,signoff/nolina_rde_final.toml,2)
 
 FINAL_SIGNOFF_TARGETS := signoff-slice-final signoff-top-final
 

@@ -14,6 +14,7 @@ proc dbu {um} { ord::microns_to_dbu $um }
 set logic {}
 set control [dict create]
 set keep_out_ys {}
+set trial_places {}
 set file [open $::env(FLOW_TRIAL)]
 while {[gets $file line] >= 0} {
   lassign $line name x y is_logic
@@ -27,6 +28,7 @@ while {[gets $file line] >= 0} {
   foreach pattern $spare_keep_out_registers {
     if {[string match $pattern $name]} { lappend keep_out_ys $y; break }
   }
+  lappend trial_places $name $x $y
 }
 close $file
 if {![llength $logic] || [dict size $control] != [llength $spare_control] / 2} {
@@ -255,10 +257,33 @@ proc find_place {x y reach} {
 
 # GROUPS
 # Every input is tied low through the group's own tie cell and every output is left open. The
-# flop hangs on the clock port's net, so the tree takes it as a sink from the start and using it
-# later adds no sink. Gates and ties keep their place and size through repair; the flop stays
-# free for the tree builder.
-set clock_net [[$block findBTerm $spare_clock_port] getNet]
+# flop is a clock sink from the start, so using it later adds no sink to the tree. Gates and
+# ties keep their place and size through repair; the flop stays free for the tree builder.
+# CLOCK NETS OF THE REGISTERS
+# A group's flop joins the clock net of the nearest register of the trial placement, behind the
+# same clock gate, so the tree gives it a leaf among its neighbours and it idles with them.
+set registers {}
+foreach {name x y} $trial_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+  set clock [lindex [lmap iterm [$inst getITerms] { if {![$iterm isClocked]} continue; set iterm }] 0]
+  if {$clock eq "" || [$clock getNet] eq "NULL"} continue
+  lappend registers [list $x $y [$clock getNet]]
+}
+if {![llength $registers]} { error "the trial placement holds no clocked register" }
+proc nearest_clock {x y} {
+  set best ""
+  set best_distance 0
+  foreach register $::registers {
+    lassign $register register_x register_y net
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set number 0
 foreach target [lsort -index 1 -integer [lsort -index 0 -integer $targets]] {
   lassign $target x y
@@ -289,7 +314,7 @@ foreach target [lsort -index 1 -integer [lsort -index 0 -integer $targets]] {
         if {$kind eq "tie"} {
           if {[$mterm getIoType] eq "OUTPUT"} { $iterm connect $tie_net }
         } elseif {[$iterm isClocked]} {
-          $iterm connect $clock_net
+          $iterm connect [nearest_clock $start $row_y]
         } elseif {[$mterm getIoType] eq "INPUT"} {
           lappend inputs $iterm
         }

@@ -168,7 +168,7 @@ early-top: $(TOP_PLACED).odb
 	signoff run signoff/nolina_rde.toml -j $(THREADS) --early $(TOP_PLACED).def --out $(BUILD)/signoff/nolina_rde.early
 
 signoff-top: $(TOP)/6_final.gds $(TOP)/6_final.def $(TOP_NETLIST) $(TOP_VIEWS) $(SLICE_GDS)
-	$(call signoff_run,signoff/nolina_rde.toml)
+	$(call signoff_run,signoff/nolina_rde.toml,2)
 
 CI_TARGETS += ci-top early-top
 SIGNOFF_TARGETS += signoff-top

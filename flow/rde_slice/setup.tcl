@@ -83,7 +83,6 @@ set spare_cells {
   xor XOR2x1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R
 }
 set spare_rows {{inv0 inv1 nand0 nand1 tie} {nor0 nor1 aoi22 oai22} {xor flop}}
-set spare_clock_port core_clk
 set spare_cover_reach 20.0
 set spare_control_pitch 10.0
 set spare_reach 20.0
