@@ -179,9 +179,10 @@ early-slice: $(SLICE)/3_4_detail_place.odb
 
 # The whole sign-off of the slice, from whatever the checkout has to build. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
-# Whole runs take one of two locks, so that at most two run at once (about 20 GB each at the
-# top) while layouts and own checks are built beside them. The slice runs and the metal top
-# share the first lock, the base and final tops the second, which evens out the two queues.
+# Whole runs take one of two locks while layouts and own checks are built beside them: the
+# slices' runs the first, the three tops' runs the second. A top's run takes up to about 26 GB
+# in its mutation proofs, so two at once would not fit the machine's 47 GB, while a slice's run
+# fits beside one.
 # Inside `make signoff` a failed run is written to SIGNOFF_FAILED and the targets after it go
 # on; the target fails at the end.
 SIGNOFF_ARGS ?=

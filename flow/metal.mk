@@ -82,7 +82,7 @@ gds-top-metal: $(METAL_TOP)/6_final.gds
 # Judged with the top's locked limits, against the patched RTL and the base top's routed layout.
 signoff-top-metal: $(METAL_TOP)/6_final.gds $(METAL_TOP)/6_final.def $(METAL_TOP_NETLIST) $(TOP_VIEWS) $(SLICE_GDS) \
   $(TOP)/6_final.def check-design-json-metal
-	$(call signoff_run,signoff/nolina_rde_metal.toml)
+	$(call signoff_run,signoff/nolina_rde_metal.toml,2)
 
 METAL_SIGNOFF_TARGETS := signoff-top-metal
 
