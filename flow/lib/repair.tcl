@@ -21,9 +21,22 @@ if {[info exists port_delay_inputs]} {
     [lindex $buffers 0] swapMaster $delay_master
     lappend delay_buffers [[lindex $buffers 0] getName]
   }
-  set_dont_touch [get_cells $delay_buffers]
   puts "port buffers: [llength $delay_buffers] inputs take $port_delay_cell"
 }
+
+# Every port keeps its buffer, which the sign-off electrical check asks for between a port and
+# logic.
+set port_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers] kept from repair"
 repair_design -max_utilization $max_utilization
 
 # SETUP

@@ -248,8 +248,17 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilizati
 # paths that now meet setup by hundreds of picoseconds. Buffers with that much setup slack and
 # enough hold slack come out again; design repair then restores slew and load, and setup repair
 # what the removal cost.
+# A buffer on a port's net stays: the sign-off electrical check wants one between each port and
+# logic, and global placement's rebuffering can leave a port with a rebuffer as its only buffer.
 set spare {}
 foreach cell [get_cells -filter "name =~ rebuffer*"] {
+  set inst [$block findInst [get_full_name $cell]]
+  set on_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} { set on_port 1 }
+  }
+  if {$on_port} continue
   set pin [get_pins [get_full_name $cell]/Y]
   if {[get_property $pin slack_max] > $recover_setup_slack && [get_property $pin slack_min] > $recover_hold_slack} {
     lappend spare [get_full_name $cell]
