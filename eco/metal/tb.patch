@@ -1,16 +1,16 @@
 --- a/tb/nolina_rde_tb.sv
 +++ b/tb/nolina_rde_tb.sv
-@@ -1297,6 +1297,9 @@
+@@ -1297,7 +1297,8 @@
      // fit window edges of shifts 1 to 6, each at the least C whose sums reach them
      exp_high = 200;
      for (int shift = 1; shift <= widest_fit_shift; shift++) begin
-+      // C = 65 is refused, so the edges of shift 6 are left out
-+      if ((1 << shift) + 1 > 64)
-+        break;
-       set_contrib((1 << shift) + 1);
+-      set_contrib((1 << shift) + 1);
++      // C = 65 is refused, so shift 6 takes C = 64, the largest that is accepted
++      set_contrib(shift == widest_fit_shift ? 64 : (1 << shift) + 1);
        window_base = 2048 * (2 + shift);
        begin_chunk(2 + shift);
-@@ -1413,6 +1416,182 @@
+       fit_chunk = 2 + shift;
+@@ -1413,6 +1414,182 @@
        fail($sformatf("STATUS %h, expected links %b holding beats", status, links_holding));
    endtask
  
@@ -193,7 +193,7 @@
    // RESET CHECKS
    // Right after a core reset, one contributor sends a row on every link with the first credit.
    task automatic queue_first_beats();
-@@ -1951,6 +2130,7 @@
+@@ -1951,6 +2128,7 @@
        have_last[link] = 1'b0;
        item_left[link] = 0;
      end
