@@ -417,7 +417,10 @@ sign-off configurations.
        reference.
      - ``contrib_refused`` in the final revision's bench (run list
        ``contrib_refused,resets_min,errors``), and the final top's
-       equivalence in the release run.
+       equivalence, whose sign-off run has not been made yet. Run
+       spares-r2: the final slice's sign-off bench, which runs the final
+       revision's twelve runs with the metal patches, passed, and the metal
+       top's equivalence with the patched RTL passed.
    * - DR-12
      - A write of ``0x81`` to target 4 has bits [6:0] at 1, so a check of
        those bits accepts it, while "any value outside 1 to 64" refuses it.
@@ -434,11 +437,12 @@ sign-off configurations.
        testbench's ``dr_norm`` also writes C = 65 for the fit edges of shift
        6, which the change refuses.
      - high
-     - Both patches are in ``eco/metal``. The testbench patch ends the fit
-       edges of ``dr_norm`` at shift 5 in the metal and final revisions,
-       since C = 65 is refused there. The shift-6 edges are not run in those
-       revisions.
-     - Metal bench, run spares-r1: 16 of 16 items passed.
+     - Both patches are in ``eco/metal``. The testbench patch runs the fit
+       edges of shift 6 in ``dr_norm`` at C = 64 in the metal and final
+       revisions, since C = 65 is refused there.
+     - Metal bench, runs spares-r1 and spares-r2: 16 of 16 items passed. In
+       spares-r2, with shift 6 left out, the metal revision's mutation
+       check caught 25 of 30 (bar 85%); with C = 64 it is not run yet.
    * - S-2
      - The metal configuration listed M1 to M7 and V1 to V6 under
        ``layers``, which the frozen check holds unchanged, so every rerouted

@@ -97,14 +97,15 @@ Notes
   At the slice it starts two edges after ``rst_n`` falls and goes on for 2,000
   cycles after the release.
 
-Final revision against the base
--------------------------------
+Final and metal revisions against the base
+------------------------------------------
 
-The final revision is built as an ECO of the base and must keep the base's
-outline, pins and macro placement at both levels, so that the chip can take
-either revision. ``make match-check`` compares each level's final DEF with the
-base's, ``build/rde_slice_final/6_final.def`` with ``build/rde_slice/6_final.def``
-and ``build/nolina_rde_final/6_final.def`` with ``build/nolina_rde/6_final.def``.
+The final and metal revisions are built as ECOs of the base and must keep the
+base's outline, pins and macro placement at every level, so that the chip can
+take any revision. ``make match-check`` compares each level's final DEF with
+the base's, ``build/rde_slice_final/6_final.def`` with
+``build/rde_slice/6_final.def``, and ``build/nolina_rde_final/6_final.def`` and
+``build/nolina_rde_metal/6_final.def`` with ``build/nolina_rde/6_final.def``.
 The script ``scripts/match_check.py`` reads only the units, the die area, the
 rows, the components and the pins of each DEF. It prints one line for each
 category below with the count compared and the first five mismatches, then
@@ -167,3 +168,34 @@ Notes on the match check:
 - Nets, routing, blockages, the power grid beyond the supply pins, the
   standard cells and the pins' net and use are not compared, nor is the
   slice's LEF abstract.
+
+Spare cells
+-----------
+
+``scripts/spare_report.py`` reads a level's routed DEF with the kit's LEFs
+and holds it to the specification's figures (section Spare cells): the
+number of whole groups (42 in a slice, 96 at the top) and no partial group,
+a spare area between 1% and 2% of the level's standard-cell area (fill and
+taps left out), a largest distance of 25 um from a logic cell to the centre
+of the nearest group, and at most as many used spares as the metal change
+needs (22 at the metal and final tops, none elsewhere). A logic cell is any
+standard cell but a spare, buffer, inverter, delay cell, tie, fill or tap,
+outside the top's soft blockages, where only repeaters stand. A spare is
+used once an input has left its group's tie net or its output is connected.
+Every line starts with ``SPARES <level>`` and the last is ``PASS`` or
+``FAIL`` with the reasons. A missing or unreadable DEF or LEF, a DEF without
+its components or nets, or a level without spares fails.
+
+``make spares-check`` runs it on all five levels, and ``make
+spares-check-bad`` (in CI on the slice's placement) removes group
+``spare_g001`` from a copy of the DEF and passes only when the check passes
+the DEF and fails the copy for the missing group.
+
+.. code-block:: text
+
+   SPARES rde_slice groups 42 complete, 0 incomplete, 42 required
+   SPARES rde_slice PASS
+   no_group.def: 11 cells of spare_g001 removed
+   SPARES rde_slice groups 41 complete, 0 incomplete, 42 required
+   SPARES rde_slice FAIL: groups 41 complete, 42 required
+   the spare check fails on no_group.def, as it must

@@ -438,7 +438,10 @@ and the test after it starts from a core reset.
        result is checked against the model.
      - refused write between accepted ones, no disturbance of traffic
 
-The base runs are unchanged in the metal revision except ``dr_norm``, whose
-fit edges end at shift 5 there, since C = 65 is refused. The test fails on
+The base runs are unchanged in the metal revision except ``dr_norm``, which
+runs the fit edges of shift 6 at C = 64 there, since C = 65 is refused. At
+C = 64 the lane sums cannot reach every edge that C = 65 reached. With
+shift 6 left out, the metal revision's mutation check kept a survivor in the
+shift-6 fit window (run spares-r2); with C = 64 it has not been run again. The test fails on
 the base RTL with the metal testbench (45 errors, the first a write of
 ``0x0`` to target 0 answered ``00``).

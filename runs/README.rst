@@ -532,3 +532,58 @@ for all four configurations.
      - 60,489 (76%), 56,734 cells
      - 2026-12-24
      - 40c980d
+   * - `spares-r1 <spares-r1.rst>`_
+     - every level with spare cells, and the metal ECO, tried level by level
+     - final, spare check, slice sign-off (PASS)
+     - top +29.6 to +59.8 by layout, metal -82.1 to +59.8 by mapping
+     - 0
+     - +3.9 to +9.1
+     - not read
+     - 0 (router)
+     - spares 52.05 um² a slice, 118.97 um² at the top
+     - 2026-12-24
+     - 777955a, 389feed
+   * - `spares-r2 <spares-r2.rst>`_
+     - slice, from a clean checkout, with spares
+     - whole sign-off (PASS)
+     - +26.5 (sign-off +31.3)
+     - 0
+     - +4.7 (sign-off +4.6)
+     - 0
+     - 0
+     - 51.1%, 24,237 cells
+     - 2026-12-25
+     - faba227
+   * - `spares-r2 <spares-r2.rst>`_
+     - final slice, with spares
+     - whole sign-off (PASS)
+     - +25.7 (sign-off +32.0)
+     - 0
+     - +5.6 (sign-off +6.0)
+     - 0
+     - 0
+     - 52.7%, 25,742 cells
+     - 2026-12-25
+     - faba227
+   * - `spares-r2 <spares-r2.rst>`_
+     - top, with spares
+     - whole sign-off (FAIL: electrical, one port without a buffer), own checks (PASS)
+     - +43.1 (sign-off +62.2)
+     - 0
+     - +8.0 (sign-off +7.5)
+     - not read
+     - 0
+     - 76.5%, 58,599 cells, 10,332 added buffers
+     - 2026-12-25
+     - faba227
+   * - `spares-r2 <spares-r2.rst>`_
+     - metal top, ECO of the base top
+     - whole sign-off (FAIL: electrical, one port without a buffer; mutants 25 of 30)
+     - +43.1
+     - 0
+     - +8.0
+     - not run (incremental)
+     - 0 (router)
+     - 22 spares used, 51 nets routed again
+     - 2026-12-25
+     - faba227
