@@ -204,7 +204,8 @@ Survivor 12 holds ``ones_window`` of shift 6 in a slice's fit logic at 0.
 In this run's testbench patch, ``dr_norm`` skipped the fit edges of shift 6,
 since their C of 65 is refused in the metal revision, and no other run
 reaches that window. The patch now runs shift 6 at C = 64, the largest C
-accepted: the metal bench passed with it (16 of 16 items), but the mutation
+accepted: the metal bench passed with it (16 of 16 items), and so did the
+final revision's bench (the final slice's configuration), but the mutation
 check has not been run again, so whether it catches survivor 12 is open.
 
 .. code-block:: text
