@@ -1,6 +1,7 @@
 // Reference sum of one row and lane, staged like the accumulate pipeline.
 module acc_ghost #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int MAX_BEATS = 127
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -69,7 +70,7 @@ module acc_ghost #(
 
   always_comb begin
     if (started && rst_n && live) begin
-      assert (beats >= 8'd1 && beats <= 8'd127);
+      assert (beats >= 8'd1 && beats <= 8'(MAX_BEATS));
       assert (total >= -32'sd32768 * signed'({24'd0, beats}));
       assert (total <= 32'sd32767 * signed'({24'd0, beats}));
     end

@@ -1,6 +1,7 @@
 // Rules that the slot state and normalizer keep at the accumulate pipeline's inputs, for one row.
 module acc_rules #(
-  parameter bit ASSUME = 1'b1
+  parameter bit ASSUME = 1'b1,
+  parameter int MAX_BEATS = 127     // beats a half may take: C, at most 127 (64 where C is held to 64)
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -39,7 +40,7 @@ module acc_rules #(
   assign holds[2] = !beat_valid || beat_first || beat_read;
   assign holds[3] = !this_row || beat_first || live;
   assign holds[4] = !(norm_request && norm_row == row) || live;
-  assign holds[5] = !this_row || beat_first || beats < 8'd127;
+  assign holds[5] = !this_row || beat_first || beats < 8'(MAX_BEATS);
 
   for (genvar rule = 0; rule < 6; rule++) begin : g_rule
     if (ASSUME) begin : g_assume

@@ -2,7 +2,8 @@
 module fit_check
   import rde_pkg::ROW_WIDTH, rde_pkg::ACC_WIDTH;
 #(
-  parameter int LANE = 2
+  parameter int LANE = 2,
+  parameter int MAX_BEATS = 127     // beats a half may take (acc_rules)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -39,12 +40,12 @@ module fit_check
   logic signed [31:0] landing;
   logic               norm_grant;
 
-  acc_rules #(.ASSUME (1'b1)) u_rules (
+  acc_rules #(.ASSUME (1'b1), .MAX_BEATS (MAX_BEATS)) u_rules (
     .clk, .rst_n, .row, .beat_offer, .beat_read, .beat_valid, .beat_first, .beat_row,
     .norm_request, .norm_row, .live, .beats
   );
 
-  acc_ghost #(.LANE (LANE)) u_ghost (
+  acc_ghost #(.LANE (LANE), .MAX_BEATS (MAX_BEATS)) u_ghost (
     .clk, .rst_n, .row, .beat_valid, .beat_first, .beat_row, .beat_data,
     .live, .beats, .written, .written_valid, .landing
   );

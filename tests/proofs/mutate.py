@@ -11,6 +11,7 @@ import sys
 # found exactly once, so that a change in the RTL stops the proof instead of
 # proving an unmutated copy.
 ZERO_HIGH = "    assign zero_high = ~(|sum[23:s + 15]);\n"
+ONES_WINDOW = "    assign ones_window = &sum[s + 14:s - 1];\n"
 SUM_ROW = "    if (s2_add) begin\n      sum <= sum_next;\n      sum_row <= s2_add_row;\n    end\n"
 SUM_VALID_DECLARATION = "  logic         sum_valid;\n"
 SUM_VALID_RESET = "      sum_valid <= 1'b0;\n"
@@ -43,6 +44,11 @@ MUTANTS = {
     ]),
     "land_slot_inverted": ("rde_slice_norm.sv", inverted_enable(LAND_SLOT)),
     "land_tag_inverted": ("rde_slice_norm.sv", inverted_enable(LAND_TAG)),
+    # survivor of the metal revision's mutation check at the top (shift 6's window term stuck at
+    # 0); its control is the same mutant where a half may take 65 beats
+    "fit_window6_low": ("rde_slice_fit.sv", [
+        (ONES_WINDOW, "    assign ones_window = (s == 6) ? 1'b0 : &sum[s + 14:s - 1];\n"),
+    ]),
 
     # mutants that change a port, for the failing runs
     "fit_sum23_high": ("rde_slice_fit.sv", [stuck_bit("{1'b1, sum[22]}")]),

@@ -60,9 +60,13 @@ PROOFS = {
     "land_flow_entries_high": ("land_flow", LAND_FLOW, None, ("induction", 1), True, "-G GROUP=15"),
     "land_slot_miter": ("land_miter", LAND_MITER, "land_slot_inverted", ("induction", 10), True, ""),
     "land_tag_miter": ("land_miter", LAND_MITER, "land_tag_inverted", ("induction", 10), True, "-G MUTANT_TAG=1"),
+    # C is 1 to 64 in the metal and final revisions, so a half takes at most 64 beats
+    "fit_window6": ("fit_check", FIT, "fit_window6_low", ("induction", 8), True, "-G LANE=15 -G MAX_BEATS=64"),
 
     # control mutants that change a port
     "fit_sum23_control": ("fit_check", FIT, "fit_sum23_high", ("induction", 8), False, ""),
+    "fit_window6_control": ("fit_check", FIT, "fit_window6_low", ("bounded", 80), False,
+                            "-G LANE=15 -G MAX_BEATS=65"),
     "sum_row_control": ("acc_miter", ACC_MITER, "sum_row_never", ("induction", 8), False, "-G CHECK_MUTANT=0"),
     "sum_valid_control": ("acc_miter", ACC_MITER, "sum_valid_low", ("induction", 8), False, "-G CHECK_MUTANT=0"),
     "land_slot_control": ("norm_miter", NORM_MITER, "land_slot_never", ("bounded", 25), False, ""),
