@@ -212,6 +212,7 @@ SIGNOFF_TARGETS := signoff-slice
 -include flow/nolina_rde/rules.mk
 -include flow/metal.mk
 -include flow/final.mk
+-include flow/frozen.mk
 -include flow/match.mk
 -include flow/spares.mk
 -include flow/handoff.mk
@@ -234,7 +235,7 @@ signoff:
 .PHONY: signoff-all own-checks-after-base own-checks-after-metal own-checks-after-final
 signoff-all: $(SIGNOFF_TARGETS) $(METAL_SIGNOFF_TARGETS) $(FINAL_SIGNOFF_TARGETS) own-checks-after-base \
   own-checks-after-metal own-checks-after-final match-check spares-check-layouts handoff-base handoff-metal handoff-final \
-  handoff-sdc-check-base handoff-sdc-check-metal handoff-sdc-check-final
+  handoff-sdc-check-base handoff-sdc-check-metal handoff-sdc-check-final frozen-final-top frozen-final-top-bad
 own-checks-after-base: $(SIGNOFF_TARGETS)
 	$(MAKE) --no-print-directory -k -j 1 own-checks
 own-checks-after-metal: $(SIGNOFF_TARGETS) $(METAL_SIGNOFF_TARGETS)
