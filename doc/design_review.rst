@@ -442,7 +442,11 @@ sign-off configurations.
        revisions, since C = 65 is refused there.
      - Metal bench, runs spares-r1 and spares-r2: 16 of 16 items passed. In
        spares-r2, with shift 6 left out, the metal revision's mutation
-       check caught 25 of 30 (bar 85%); with C = 64 it is not run yet.
+       check caught 25 of 30 (bar 85%). With C = 64 it still catches 25: the
+       survivor in the shift-6 fit window needs a sum of more than 64
+       mantissas, which no input gives; it is proven equal by ``make
+       proofs-metal`` and stands in ``signoff/pending`` (test plan, section
+       Metal revision).
    * - S-2
      - The metal configuration listed M1 to M7 and V1 to V6 under
        ``layers``, which the frozen check holds unchanged, so every rerouted

@@ -169,6 +169,31 @@ Notes on the match check:
   standard cells and the pins' net and use are not compared, nor is the
   slice's LEF abstract.
 
+The final top against the metal top
+-----------------------------------
+
+The final top is an ECO on the metal top. When the final slice's views need
+no repair at the top, its ECO stages change nothing, and its DEF is the metal
+top's byte for byte. The sign-off command's frozen check then stops with
+"frozen.start is the final layout itself" instead of comparing, and the item
+stands in ``signoff/pending``. ``make frozen-final-top`` stands in for it:
+``scripts/same_layout.sh`` passes only when ``build/nolina_rde_final/6_final.def``
+equals ``build/nolina_rde_metal/6_final.def`` byte for byte, in which case
+every item that the frozen table keeps (outline, pins, pin order, ports,
+logic, placement, clock tree) holds, and otherwise prints the first differing
+line of each. ``make frozen-final-top-bad`` runs it on a copy of the metal
+top's DEF with one cell moved and requires it to fail. In run release-r7b it
+failed there as it must:
+
+.. code-block:: text
+
+   FROZEN FAIL: build/frozen_bad/moved.def differs from build/nolina_rde_metal/6_final.def from line 3482
+     start:     - FILLER_0_10 FILLER_ASAP7_75t_SL + SOURCE DIST + PLACED ( 1620 1080 ) N ;
+     final:     - FILLER_0_10 FILLER_ASAP7_75t_SL + SOURCE DIST + PLACED ( 11620 1080 ) N ;
+
+A final top that differs from the metal top fails this check; the frozen
+check of the sign-off command then judges it, and the pending row must go.
+
 Spare cells
 -----------
 

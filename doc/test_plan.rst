@@ -442,6 +442,25 @@ The base runs are unchanged in the metal revision except ``dr_norm``, which
 runs the fit edges of shift 6 at C = 64 there, since C = 65 is refused. At
 C = 64 the lane sums cannot reach every edge that C = 65 reached. With
 shift 6 left out, the metal revision's mutation check kept a survivor in the
-shift-6 fit window (run spares-r2); with C = 64 it has not been run again. The test fails on
+shift-6 fit window (run spares-r2). With C = 64 it keeps it: a run of the
+check on the metal RTL alone (``--only bench,mutants``, commit 05225dc)
+caught 25 of 30 and 17 of 20, and survivor 12 is
+``u_slice2.u_norm.g_fit[15].u_fit.g_shift[6].ones_window`` stuck at 0. It
+changes the shift-6 fit flag only for lane sums of 2,097,120 to 2,097,151
+and of -2,097,184 to -2,097,153. With C at most 64, and beats past C dropped,
+a lane sums at most 64 mantissas, between -2,097,152 and 2,097,088, so no
+input reaches the mutant and no test can catch it. The sign-off command's
+proofs of the top's survivors end with Yosys killed for memory, and they cut
+out the accumulator macros, whose contents bound the sum. The item stands in
+``signoff/pending`` with a reason starting 'tool:', and ``make proofs-metal``
+(in CI) stands in for it: ``fit_window6`` proves the mutant equal at the fit
+flags wherever the normalizer samples them, with the pipeline rules of
+section Mutants and at most 64 beats a half (k-induction depth 8, 2 s), and
+its control ``fit_window6_control``, the same mutant under 65 beats a half,
+fails at step 68 (bounded, 53 s). The bound of 64 beats rests on the slice's
+drop of beats past C and on the refused writes, which ``contrib_refused``
+tests at every target; neither is proven. The same check on the final RTL
+caught 27 of 30 and 17 of 20, with no survivor in the fit window.
+The test fails on
 the base RTL with the metal testbench (45 errors, the first a write of
 ``0x0`` to target 0 answered ``00``).

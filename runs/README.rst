@@ -9,8 +9,9 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r6
-for all four configurations.
+and its record check compares later runs with it. It now holds release-r7
+for the slices and the base and metal tops, and release-r7b for the final
+top.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +588,58 @@ for all four configurations.
      - 22 spares used, 51 nets routed again
      - 2026-12-25
      - faba227
+   * - `release-r7 <release-r7.rst>`_
+     - slice, with spares (release 1.3)
+     - whole sign-off (PASS), own checks (PASS)
+     - +29.5 (sign-off +34.2)
+     - 0
+     - +4.6 (sign-off +4.0)
+     - 0
+     - 0
+     - 51.2%, 24,346 cells
+     - 2026-12-25
+     - 9195bb9
+   * - `release-r7 <release-r7.rst>`_
+     - final slice, with spares (release 1.3)
+     - whole sign-off (PASS)
+     - +28.3 (sign-off +33.0)
+     - 0
+     - +4.3 (sign-off +5.5)
+     - 0
+     - 0
+     - 52.8%, 25,793 cells
+     - 2026-12-25
+     - 9195bb9
+   * - `release-r7 <release-r7.rst>`_
+     - top, with spares (release 1.3)
+     - whole sign-off (PASS), own checks (PASS)
+     - +48.7 (sign-off +60.6)
+     - 0
+     - +5.2 (sign-off +5.1)
+     - not read
+     - 0
+     - 76.5%, 58,006 cells, 9,741 added buffers, 801 hold cells
+     - 2026-12-25
+     - 9195bb9
+   * - `release-r7 <release-r7.rst>`_
+     - metal top, ECO of the base top (release 1.3)
+     - whole sign-off (OPEN: mutants, 25 of 30, pending 'tool:'), own checks (PASS)
+     - +48.7 (sign-off +60.6)
+     - 0
+     - +5.2 (sign-off +5.1)
+     - not run (incremental)
+     - 0
+     - 22 spares used, 51 nets routed again
+     - 2026-12-25
+     - 9195bb9
+   * - `release-r7b <release-r7.rst>`_
+     - final top, ECO of the metal top, no change (release 1.3)
+     - whole sign-off (OPEN: frozen, pending 'tool:'), own checks (PASS)
+     - +36.4 before the ECO, no repair (sign-off +56.0)
+     - 0
+     - +5.2 (sign-off +5.1)
+     - not run
+     - 0
+     - the metal top's DEF, byte for byte
+     - 2026-12-25
+     - ab4774f
