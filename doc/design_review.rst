@@ -53,6 +53,8 @@ figures it changed name it.
      - high
      - A claim read wins over the start of an update, an update once started
        finishes its write, and the losing beat waits in its ingress buffer.
+       No row is read ahead behind an exponent beat, so every claim read
+       serves a head that is then granted and a waiting update gets the port.
      - ``dr_rows``. Run release-r1: passed.
    * - DR-4
      - With a registered credit and a sender that reuses a credit the next

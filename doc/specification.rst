@@ -263,10 +263,12 @@ Top
   entries, and the credit return on ``crd[i]``. Header decode separates
   exponent beats from mantissa beats. The oldest entry is copied into a head
   register, which is loaded from the entries or the capture register and
-  never from the pins. Only the capture register and the kind check that
-  returns the credit of an invalid beat see the pins, so the slot lookup, the
-  claim read and the report count all start at a register. Six entries cover
-  the four-cycle credit loop and two cycles of contention.
+  never from the pins. Only the capture register and the kind check of
+  invalid beats see the pins, so the slot lookup, the claim read and the
+  report count all start at a register. A beat of an invalid kind gives its
+  credit back only when it finds an entry free; one that arrives with all six
+  entries full was sent without a credit. Six entries cover the four-cycle
+  credit loop and two cycles of contention.
 - Slot manager. A busy flag and a tag ``{p, b[10:8]}`` for each of the 256
   slots, 64 in each slice. The first mantissa beat of a block claims its slot,
   and claims for one block from several links in one cycle merge. At the claim
@@ -291,10 +293,15 @@ Top
   reports for each row is read in the write cycle and returns the row when it
   reaches C.
 - Claim reads. A claim read is chosen a cycle ahead and issued from
-  registers, for a head on a free slot or for the mantissa beat behind a head
-  that is about to leave. A head whose row is read in the current cycle is
-  granted at once, and the crossbar takes its exponent from the read data in
-  the next cycle.
+  registers, for a head on a free slot or for the mantissa beat behind a
+  mantissa head that is about to leave. No row is read ahead behind an
+  exponent beat: the update that takes it holds back the claim read of that
+  cycle, so such a read could not serve the beat behind it. Every claim read
+  is then for a mantissa beat at or next to the head of its link, whose head
+  the crossbar grants within one round of its slice's sources, so claim reads
+  hold off a waiting update only while beats leave. A head
+  whose row is read in the current cycle is granted at once, and the crossbar
+  takes its exponent from the read data in the next cycle.
 - Ring node, on ``ring_clk``. It stores and forwards frames, consumes those
   addressed to it, and reaches the core's registers through the handshake. It
   writes slice registers over each slice's ``cfg`` port.

@@ -72,8 +72,12 @@ Runs
        report completes each row. Halves back to back. Two chunks. Then, at
        C = 2, pairs of beats that read two rows of one slice differing in a
        single bit, for each of the seven row bits, at distances of one, two
-       and three cycles, in both orders, on every slice.
-     - DR-3, DR-1 at C = 4, row order, the forwarding of sums
+       and three cycles, in both orders, on every slice. Then, at C = 1, for
+       every pair of links: two links each hold an exponent beat of a later
+       row with a mantissa beat of a different returned row of the same table
+       behind it, twice over; every row and result must come back.
+     - DR-3, DR-1 at C = 4, row order, the forwarding of sums, claim reads
+       that cannot hold off an update
    * - ``dr_norm``
      - Directed lane sums from ``tests/cases/normalizer_edges.hex`` at C = 3
        and C = 64: every shift from 0 to 6 at its boundary, ties at every
@@ -116,8 +120,9 @@ Runs
      - minimum reset length, R2-1
    * - ``errors``
      - Invalid kinds on every link (dropped, counted, credit back), reserved
-       header bits ignored, a waiting head that fills the buffer and two beats
-       without credit (dropped, counted, no credit back), extra beats counted per
+       header bits ignored, a waiting head that fills the buffer and four beats
+       without credit, two of them of an invalid kind (dropped, counted, no
+       credit back), extra beats counted per
        slice, counters cleared by writes, ``ROUND_MODE`` and ``ROUND_SEED``
        reading zero, a write to ``STATUS`` ignored, ``CONTRIB`` of the top and
        of one slice, status ``10``, ring runs of 1, 2, 4 and 5 words and kind

@@ -309,8 +309,11 @@ module nolina_rde
   logic [LINKS-1:0]         prefetch;
 
   // The row of the following mantissa beat is read ahead while the head does not wait for a slot
-  // or for a read of its own.
-  assign prefetch = next_valid & next_mantissa & ~slot_wait & ~(slot_free & ~exponent_ready);
+  // or for a read of its own. Behind an exponent beat no row is read ahead: the update that takes
+  // that head holds back the claim read of its cycle, so such a read never serves the beat behind
+  // and would only keep the update off the table's port.
+  assign prefetch = next_valid & next_mantissa & ~(head_valid & ~head_mantissa) & ~slot_wait
+    & ~(slot_free & ~exponent_ready);
 
   rde_exp_unit u_exp (
     .clk              (exp_clk),

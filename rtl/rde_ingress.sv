@@ -173,17 +173,21 @@ module rde_ingress
   end
 
   // CREDITS
+  // A beat of an invalid kind gives back the credit that its sender spent, so only one that finds
+  // an entry free; one that arrives with all entries full was sent without a credit.
   logic [FILL_BITS-1:0] owed;
   logic                 credit_now;
+  logic                 bad_credit;
 
-  assign credit_now = (owed != '0) || pop || capture_bad;
+  assign bad_credit = capture_bad && !full;
+  assign credit_now = (owed != '0) || pop || bad_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= FULL;
       crd <= 1'b0;
     end else begin
-      owed <= owed + FILL_BITS'(pop) + FILL_BITS'(capture_bad) - FILL_BITS'(credit_now);
+      owed <= owed + FILL_BITS'(pop) + FILL_BITS'(bad_credit) - FILL_BITS'(credit_now);
       crd <= credit_now;
     end
   end

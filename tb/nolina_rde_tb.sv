@@ -1179,6 +1179,7 @@ module nolina_rde_tb;
   // contributor reports two rows late, so its report is the last of each row.
   task automatic run_dr_rows();
     int lag;
+    int pair_block [4];
     set_contrib(4);
     amp_low = 8;
     for (int chunk = 0; chunk < chunk_count; chunk++) begin
@@ -1218,6 +1219,33 @@ module nolina_rde_tb;
         for (int slice = 0; slice < slice_count; slice++)
           queue_forward_pair(chunk_count, slice, row_bit, variant);
       drain(4000);
+    end
+
+    // Two links each hold an exponent beat for one table with a claim of an earlier, returned row
+    // of that table behind it, twice over. The claim reads must not keep the table from the
+    // updates. Every pair of links, at C = 1, with blocks of rows 0 to 3 on four slices.
+    set_contrib(1);
+    pair_block = '{1, 34, 67, 96};
+    for (int pair = 0; pair < 6; pair++) begin
+      int first;
+      int second;
+      int chunk;
+      first = (pair < 3) ? 0 : (pair < 5) ? 1 : 2;
+      second = (pair < 3) ? pair + 1 : (pair < 5) ? pair - 1 : 3;
+      chunk = chunk_count + 1 + pair;
+      window_base = 2048 * chunk;
+      begin_chunk(chunk);
+      queue_rows(chunk, 0, 3);
+      wait_rows(500);
+      for (int k = 0; k < 2; k++) begin
+        push(first, exponent_beat(0, chunk, 10 + 2 * k));
+        push(first, mantissa_beat(0, chunk, pair_block[2 * k], 0));
+        push(second, exponent_beat(0, chunk, 11 + 2 * k));
+        push(second, mantissa_beat(0, chunk, pair_block[2 * k + 1], 0));
+      end
+      for (int k = 0; k < 4; k++)
+        push(k, mantissa_beat(0, chunk, pair_block[k], 1), 20);
+      drain(2000);
     end
     check_registers(1'b0);
   endtask
@@ -1805,15 +1833,18 @@ module nolina_rde_tb;
     push(0, outside_window(mantissa_beat(0, 0, 260, 0)), 2);
     for (int block = 8; block < 28; block += 4)
       push(0, mantissa_beat(0, 0, block, 0));
-    for (int i = 0; i < 2; i++) begin
+    // and so are beats of an invalid kind
+    for (int i = 0; i < 4; i++) begin
       beat = mantissa_beat(0, 0, 8, 0);
+      if (i >= 2)
+        beat.header[HDR_KIND_LSB +: 2] = (i == 2) ? 2'b00 : 2'b11;
       beat.no_credit = 1'b1;
       push(0, beat, 6);
     end
     core_wait(60);
     if (credits[0] != 0 || link_queue[0].size() != 0)
       fail($sformatf("buffer fill: %0d credits, %0d beats left", credits[0], link_queue[0].size()));
-    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 2 * link_count + 2, "PROTO_ERRORS after beats without credit");
+    host.expect_read(TARGET_TOP, REG_PROTO_ERRORS, 2 * link_count + 4, "PROTO_ERRORS after beats without credit");
     check_status(4'b0001);
     host.write(TARGET_TOP, REG_PROTO_ERRORS, 32'hFFFF_FFFF);
     proto_expected = 0;
