@@ -74,7 +74,7 @@ Four links, ``ing0`` to ``ing3``, enter on the south edge. Each has
    * - ``[10:0]``
      - block index ``b``; for an exponent beat, the row in ``[10:5]`` and zero in ``[4:0]``
    * - ``[11]``
-     - half ``h`` (mantissa beats)
+     - half ``h`` (mantissa beats); ignored in exponent beats
    * - ``[12]``
      - chunk parity ``p``
    * - ``[14:13]``
@@ -106,8 +106,9 @@ consecutive cycles.
   the loop and two cycles of contention.
 
 A beat that arrives with all six entries full is dropped and counted in
-``PROTO_ERRORS``, and no credit comes back for it. A beat of an invalid kind is
-dropped, counted in ``PROTO_ERRORS``, and its credit is returned.
+``PROTO_ERRORS``, and no credit comes back for it. A beat of an invalid kind
+that finds an entry free is dropped, counted in ``PROTO_ERRORS``, and its
+credit is returned.
 
 Order within a link is kept. A beat that cannot proceed holds every later beat
 of its link.
@@ -119,8 +120,9 @@ Each contributor sends exactly one exponent beat for each row of a chunk. The
 engine keeps, lane by lane, the largest exponent reported for each block of the
 row. Once C beats of a row have arrived, the row of maxima is returned on
 egress link ``r[1:0]`` and the row's count is cleared for the next chunk of the
-same parity. Rows of one parity return one at a time, in the order in which
-they complete. A row of one parity may overtake a row of the other.
+same parity. Rows of one parity on one egress link leave in the order in which
+they complete. Rows on different links, and rows of the other parity, may leave
+in any order, and rows on different links may overlap.
 
 The two parities use separate tables. Each table accepts at most one exponent
 beat every two cycles. Exponent beats to one row in consecutive cycles, from
@@ -138,8 +140,9 @@ link ``b[1:0]``.
 The first mantissa beat of a block to be accepted claims the block's slot and
 its tag. Later beats of the same block, on any link, join the claim. A beat
 whose slot is held by another tag waits at the head of its link until the slot
-is released; every cycle of such a wait, on any link, adds one to
-``SLOT_WAIT``. The beat is never merged or dropped.
+is released; each link whose head waits adds one to ``SLOT_WAIT`` for every
+cycle of its wait. The beat is never merged or dropped. A beat that keeps the
+window rule (Collective rules) never waits for its slot.
 
 Two links whose head beats go to one slice in one cycle are served one after
 the other, in an order that is free. Beats on different slices proceed in the
@@ -186,7 +189,7 @@ the link's last beat (after a reset, until the first beat, they are undefined).
    * - ``[16:15]``
      - beat index within the result or row, from zero
    * - ``[17]``
-     - overflow (results)
+     - overflow (results); zero for rows
    * - ``[23:18]``
      - zero
    * - ``[31:24]``
@@ -200,7 +203,10 @@ A result leaves as ``32 / NORM_LANES`` beats. Beat ``k`` carries elements
 rest of the data is zero.
 
 The beats of one result or row leave in consecutive cycles. When a result and
-a row both wait, they alternate. Results of one slice leave in the order in
+a row both wait, they alternate. At the pins: a row whose last exponent beat was
+sampled at edge k, with no other beat for its table and no earlier row waiting
+for its link, leaves before the second result that starts on its link after
+edge k + 15. Results of one slice leave in the order in
 which their blocks completed, that is the order in which each block's last
 beat reached the slice.
 
@@ -264,7 +270,9 @@ If a ring reset loses the response, only the first row applies.
 Latency
 ~~~~~~~
 
-Without contention, the first beat of a result is sampled at the egress pins
+Without contention (no other beat, row or result on the block's ingress links,
+exponent table, slice or egress link in those cycles), the first beat of a
+result is sampled at the egress pins
 at most 13 cycles after the block's last mantissa beat was sampled at an
 ingress pin.
 
@@ -356,12 +364,12 @@ leaves them alone.
      - ``STATUS``
      - read
      - 0
-     - ``[3:0]`` slice busy, ``[7:4]`` ingress link holds beats, ``[8]`` exponent unit busy
+     - ``[3:0]`` slice holds a beat, a row or a block, ``[7:4]`` ingress link holds beats, ``[8]`` a table access or a returned row is in progress (reports of an incomplete row do not set it)
    * - ``0x08``
      - ``SLOT_WAIT``
      - read, write clears
      - 0
-     - cycles that a head beat waited for a slot held by another tag
+     - cycles that a head beat waited for a slot held by another tag; each link whose head waits adds one for every cycle of its wait
    * - ``0x0C``
      - ``PROTO_ERRORS``
      - read, write clears
@@ -471,8 +479,9 @@ Core reset alone (``core_rst_n`` low, ``ring_rst_n`` high):
 
 Ring reset alone (``ring_rst_n`` low, ``core_rst_n`` high):
 
-- ``ring_out_valid`` is low, and frames that arrive are lost, including a
-  frame cut by the reset at either end.
+- ``ring_out_valid`` is low from the sixth ``ring_clk`` edge after
+  ``ring_rst_n`` falls, and frames that arrive are lost, including a frame cut
+  by the reset at either end.
 - Traffic on the ingress and egress links goes on, and every register keeps
   its value. A register access already handed to the core completes, and its
   response is lost.
