@@ -54,8 +54,11 @@ figures it changed name it.
      - A claim read wins over the start of an update, an update once started
        finishes its write, and the losing beat waits in its ingress buffer.
        No row is read ahead behind an exponent beat, so every claim read
-       serves a head that is then granted and a waiting update gets the port.
-     - ``dr_rows``. Run release-r1: passed.
+       serves a mantissa beat at or next to its link's head, which the
+       crossbar grants, and claim reads hold off a waiting update only while
+       beats leave.
+     - ``dr_rows``. Runs release-r1 and, with two links holding exponent
+       beats before returned rows, release-r8: passed.
    * - DR-4
      - With a registered credit and a sender that reuses a credit the next
        cycle, the first version counted a loop of four to five cycles. A

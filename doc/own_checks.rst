@@ -182,7 +182,7 @@ equals ``build/nolina_rde_metal/6_final.def`` byte for byte, in which case
 every item that the frozen table keeps (outline, pins, pin order, ports,
 logic, placement, clock tree) holds, and otherwise prints the first differing
 line of each. ``make frozen-final-top-bad`` runs it on a copy of the metal
-top's DEF with one cell moved and requires it to fail. In run release-r7b it
+top's DEF with one cell moved and requires it to fail. In runs release-r7b and release-r8 it
 failed there as it must:
 
 .. code-block:: text

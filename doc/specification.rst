@@ -1089,9 +1089,9 @@ takes the free spare of its kind nearest the drivers of its inputs, so that
 the new logic follows its own path, moves the spare's inputs from the
 group's tie to the nets below, and gives its output a new net. The ring
 half's registers drive their complement (QN), written ``~`` below. The spare
-instances are those that the stage picked in the layout of run release-r7
-(commit 9195bb9); in the earlier layout of run spares-r2 it picked others in
-the same way.
+instances are those that the stage picked in the layout of run release-r8
+(commit 41f84da); in the earlier layouts of runs spares-r2 and release-r7 it
+picked others in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -1100,55 +1100,55 @@ the same way.
      - function
      - inputs
      - output net
-   * - ``spare_g082_nand1``
+   * - ``spare_g081_nand1``
      - NAND2
      - ``~data[0]``, ``~data[1]``
      - ``contrib_w01_n``
-   * - ``spare_g082_nand0``
+   * - ``spare_g086_nand0``
      - NAND2
      - ``~data[2]``, ``~data[3]``
      - ``contrib_w23_n``
-   * - ``spare_g083_nand0``
+   * - ``spare_g081_nand0``
      - NAND2
      - ``~data[4]``, ``~data[5]``
      - ``contrib_w45_n``
-   * - ``spare_g082_nor1``
+   * - ``spare_g086_nor0``
      - NOR2
      - ``contrib_w01_n``, ``contrib_w23_n``
      - ``contrib_w0123_zero``
-   * - ``spare_g083_inv1``
+   * - ``spare_g081_inv1``
      - INV
      - ``contrib_w45_n``
      - ``contrib_w45_zero``
-   * - ``spare_g083_nand1``
+   * - ``spare_g084_nand1``
      - NAND2
      - ``contrib_w0123_zero``, ``contrib_w45_zero``
      - ``contrib_low_zero_n``
-   * - ``spare_g083_xor``
+   * - ``spare_g084_xor``
      - XOR2
      - ``~data[6]``, ``contrib_low_zero_n``
      - ``contrib_value_bad``
-   * - ``spare_g087_nand0``
+   * - ``spare_g084_nand0``
      - NAND2
      - ``~addr[0]``, ``~addr[1]``
      - ``contrib_a01_n``
-   * - ``spare_g064_nand0``
+   * - ``spare_g087_nand1``
      - NAND2
      - ``~addr[2]``, ``~addr[3]``
      - ``contrib_a23_n``
-   * - ``spare_g087_nand1``
+   * - ``spare_g087_nand0``
      - NAND2
      - ``~addr[4]``, ``~addr[5]``
      - ``contrib_a45_n``
-   * - ``spare_g064_nand1``
+   * - ``spare_g091_nand1``
      - NAND2
      - ``~addr[6]``, ``~addr[7]``
      - ``contrib_a67_n``
-   * - ``spare_g082_nor0``
+   * - ``spare_g084_nor1``
      - NOR2
      - ``contrib_a01_n``, ``contrib_a23_n``
      - ``contrib_a0123_zero``
-   * - ``spare_g083_nor0``
+   * - ``spare_g087_nor1``
      - NOR2
      - ``contrib_a45_n``, ``contrib_a67_n``
      - ``contrib_a4567_zero``
@@ -1156,15 +1156,15 @@ the same way.
      - NAND2
      - ``contrib_a0123_zero``, ``contrib_a4567_zero``
      - ``contrib_address_n``
-   * - ``spare_g082_aoi22``
+   * - ``spare_g081_aoi22``
      - AOI22
      - ``~target[1]`` and ``~target[0]``, ``~target[2]`` twice
      - ``contrib_target_n``
-   * - ``spare_g083_nor1``
+   * - ``spare_g081_nor0``
      - NOR2
      - ``~write``, ``contrib_target_n``
      - ``contrib_write_target``
-   * - ``spare_g083_inv0``
+   * - ``spare_g081_inv0``
      - INV
      - ``contrib_write_target``
      - ``contrib_write_target_n``
@@ -1172,19 +1172,19 @@ the same way.
      - NOR2
      - ``contrib_write_target_n``, ``contrib_address_n``
      - ``contrib_request``
-   * - ``spare_g091_nand1``
+   * - ``spare_g095_nand0``
      - NAND2
      - ``contrib_value_bad``, ``contrib_request``
      - ``contrib_refused_n``
-   * - ``spare_g091_inv1``
+   * - ``spare_g095_inv1``
      - INV
      - ``contrib_refused_n``
      - ``contrib_refused``
-   * - ``spare_g089_nand0``
+   * - ``spare_g090_nand1``
      - NAND2
      - ``~target[2]``, ``contrib_refused_n``
      - ``contrib_take_target2``
-   * - ``spare_g093_nand0``
+   * - ``spare_g095_nand1``
      - NAND2
      - ``~target[0]``, ``contrib_refused_n``
      - ``contrib_take_target0``
@@ -1196,8 +1196,8 @@ Two more edits complete it.
   2, and the one of ``req_target[0]`` takes ``contrib_take_target0``. The
   stage traces each pin back through buffers and inverters to the ring
   half's register, and picks the gate of the matching polarity (NAND2 on the
-  complement for a pin that reads the bit itself, as in runs spares-r2 and
-  release-r7, or an
+  complement for a pin that reads the bit itself, as in runs spares-r2,
+  release-r7 and release-r8, or an
   inverter and a NOR2 for one that reads the complement). The ring half's
   own uses of the target (the response frame) keep the register's value.
 - The D pin of ``u_ring_node.u_core.cross_status[0]`` leaves its tie for

@@ -9,9 +9,8 @@ this table.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level. The sign-off command writes it (``make signoff SIGNOFF_ARGS=--record``),
-and its record check compares later runs with it. It now holds release-r7
-for the slices and the base and metal tops, and release-r7b for the final
-top.
+and its record check compares later runs with it. It now holds release-r8
+for every level.
 
 .. list-table::
    :header-rows: 1
@@ -643,3 +642,69 @@ top.
      - the metal top's DEF, byte for byte
      - 2026-12-25
      - ab4774f
+   * - `release-r7-rebuild <release-r8.rst>`_
+     - the five levels of release 1.3, rebuilt to their final DEFs for the match against release 1.3
+     - detailed route and ECO stages (no sign-off)
+     - top +48.7, as release-r7
+     - 0
+     - top +5.2, as release-r7
+     - not read
+     - 0
+     - top 9,741 added buffers, 801 hold cells, as release-r7; slices byte-equal to release-r8's
+     - 2026-12-25
+     - ab4774f
+   * - `release-r8 <release-r8.rst>`_
+     - slice, unchanged (release 1.4)
+     - whole sign-off (PASS), own checks (PASS)
+     - +29.5 (sign-off +34.2)
+     - 0
+     - +4.6 (sign-off +4.0)
+     - 0
+     - 0
+     - 51.2%, 24,346 cells, the DEF of release-r7
+     - 2026-12-25
+     - 41f84da
+   * - `release-r8 <release-r8.rst>`_
+     - final slice, unchanged (release 1.4)
+     - whole sign-off (PASS)
+     - +28.3 (sign-off +33.0)
+     - 0
+     - +4.3 (sign-off +5.5)
+     - 0
+     - 0
+     - 52.8%, 25,793 cells, the DEF of release-r7
+     - 2026-12-25
+     - 41f84da
+   * - `release-r8 <release-r8.rst>`_
+     - top, exponent unit and credit mends, laid out again (release 1.4)
+     - whole sign-off (PASS), own checks (PASS)
+     - +50.5 (sign-off +70.5)
+     - 0
+     - +5.4 (sign-off +5.5)
+     - not read
+     - 0
+     - 76.5%, 58,312 cells, 10,686 added buffers, 875 hold cells
+     - 2026-12-25
+     - 41f84da
+   * - `release-r8 <release-r8.rst>`_
+     - metal top, ECO of the base top (release 1.4)
+     - whole sign-off (OPEN: mutants, 25 of 30, pending 'tool:'), own checks (PASS)
+     - +50.5 (sign-off +70.5)
+     - 0
+     - +5.4 (sign-off +5.5)
+     - not run (incremental)
+     - 0
+     - 22 spares used, 51 nets routed again
+     - 2026-12-25
+     - 41f84da
+   * - `release-r8 <release-r8.rst>`_
+     - final top, ECO of the metal top, no change (release 1.4)
+     - whole sign-off (OPEN: frozen, pending 'tool:'), own checks (PASS)
+     - +50.5 before the ECO, no repair (sign-off +64.6)
+     - 0
+     - +5.4 (sign-off +5.5)
+     - not run
+     - 0
+     - the metal top's DEF, byte for byte
+     - 2026-12-25
+     - 41f84da

@@ -5,57 +5,57 @@ nolina_rde,bench_elements_per_cycle,64
 nolina_rde,bench_idle_end_ns,12717.5
 nolina_rde,bench_idle_start_ns,9717.5
 nolina_rde,bench_latency_cycles,12
-nolina_rde,cell_area_um2,9623.62
+nolina_rde,cell_area_um2,9674.69
 nolina_rde,core_area_um2,79315.5
 nolina_rde,die_area_um2,80572.4
 nolina_rde,excepted_endpoints,336
 nolina_rde,exceptions,14
-nolina_rde,hold_slack_ns,0.005092
+nolina_rde,hold_slack_ns,0.005515
 nolina_rde,max_delays_ns,1
 nolina_rde,period_ns,1
-nolina_rde,power_mw,178.933
-nolina_rde,setup_slack_ns,0.060635
-nolina_rde,synth_cells,47217
+nolina_rde,power_mw,178.961
+nolina_rde,setup_slack_ns,0.070508
+nolina_rde,synth_cells,46557
 nolina_rde,timed_endpoints,59180
-nolina_rde,wire_length_um,922276
+nolina_rde,wire_length_um,912370
 nolina_rde_final,bench_busy_end_ns,9482.5
 nolina_rde_final,bench_busy_start_ns,1692.5
 nolina_rde_final,bench_elements_per_cycle,64
 nolina_rde_final,bench_idle_end_ns,12717.5
 nolina_rde_final,bench_idle_start_ns,9717.5
 nolina_rde_final,bench_latency_cycles,12
-nolina_rde_final,cell_area_um2,9623.62
+nolina_rde_final,cell_area_um2,9674.69
 nolina_rde_final,core_area_um2,79315.5
 nolina_rde_final,die_area_um2,80572.4
 nolina_rde_final,excepted_endpoints,340
 nolina_rde_final,exceptions,14
-nolina_rde_final,hold_slack_ns,0.005092
+nolina_rde_final,hold_slack_ns,0.005515
 nolina_rde_final,max_delays_ns,1
 nolina_rde_final,period_ns,1
-nolina_rde_final,power_mw,169.845
-nolina_rde_final,setup_slack_ns,0.05601
-nolina_rde_final,synth_cells,47026
+nolina_rde_final,power_mw,169.883
+nolina_rde_final,setup_slack_ns,0.064637
+nolina_rde_final,synth_cells,46751
 nolina_rde_final,timed_endpoints,59382
-nolina_rde_final,wire_length_um,922650
+nolina_rde_final,wire_length_um,912565
 nolina_rde_metal,bench_busy_end_ns,9482.5
 nolina_rde_metal,bench_busy_start_ns,1692.5
 nolina_rde_metal,bench_elements_per_cycle,64
 nolina_rde_metal,bench_idle_end_ns,12717.5
 nolina_rde_metal,bench_idle_start_ns,9717.5
 nolina_rde_metal,bench_latency_cycles,12
-nolina_rde_metal,cell_area_um2,9623.62
+nolina_rde_metal,cell_area_um2,9674.69
 nolina_rde_metal,core_area_um2,79315.5
 nolina_rde_metal,die_area_um2,80572.4
 nolina_rde_metal,excepted_endpoints,340
 nolina_rde_metal,exceptions,14
-nolina_rde_metal,hold_slack_ns,0.005092
+nolina_rde_metal,hold_slack_ns,0.005515
 nolina_rde_metal,max_delays_ns,1
 nolina_rde_metal,period_ns,1
-nolina_rde_metal,power_mw,178.934
-nolina_rde_metal,setup_slack_ns,0.060635
-nolina_rde_metal,synth_cells,47026
+nolina_rde_metal,power_mw,178.961
+nolina_rde_metal,setup_slack_ns,0.070508
+nolina_rde_metal,synth_cells,46751
 nolina_rde_metal,timed_endpoints,59182
-nolina_rde_metal,wire_length_um,922650
+nolina_rde_metal,wire_length_um,912565
 rde_slice,bench_busy_end_ns,9482.5
 rde_slice,bench_busy_start_ns,1692.5
 rde_slice,bench_elements_per_cycle,64
