@@ -2,15 +2,19 @@ release-r8: release 1.4, the exponent unit and credit mends laid out in every re
 ======================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=4`` ran once on a fresh clone
-of commit 41f84da with an empty build folder, at four threads a tool and four
-make jobs, from 17:51 to 21:33 on 2026-12-25. It rebuilt the three revisions
-from synthesis and ran the sign-off command on all five configurations (the
-slices' runs under one lock, the tops' one at a time under another), the own
-checks of the three revisions, the hand-off SDC checks, the match checks,
-the spare check of every level, the frozen stand-in of the final top with its
-bad input, and the hand-off views. The slices and the base top gave SIGNOFF
-PASS; the metal top and the final top gave SIGNOFF OPEN, each on its one
-pending item, as in release 1.3. Every own check of the three revisions, the hand-off SDC checks of the three revisions, the match checks, the spare checks and the frozen stand-in passed, its bad input failed as it must, and the hand-off views of the three revisions were built.
+of commit 41f84da with an empty build folder, at four threads a tool and
+four make jobs, from 17:51 to 21:33 on 2026-12-25. It rebuilt the three
+revisions from synthesis and ran the sign-off command on all five
+configurations (the slices' runs under one lock, the tops' one at a time
+under another), the own checks of the three revisions, the hand-off SDC
+checks, the match checks, the spare check of every level, the frozen
+stand-in of the final top with its bad input, and the hand-off views. The
+slices and the base top gave SIGNOFF PASS; the metal top and the final top
+gave SIGNOFF OPEN, each on its one pending item, as in release 1.3. Every
+own check of the three revisions, the hand-off SDC checks of the three
+revisions, the match checks, the spare checks and the frozen stand-in
+passed, its bad input failed as it must, and the hand-off views of the three
+revisions were built.
 
 Commit 41f84da changes two things in the top's RTL, against release 1.3
 (commit ab4774f):
